@@ -204,7 +204,7 @@ include tools/top_layout.mk
 # a corner. They replace the placed engine's views at the top's floorplan and every stage after.
 ENGINE_FINAL_VIEWS := $(ENGINE)/final_views
 ENGINE_ROUTED_VIEWS := $(addprefix $(ENGINE_FINAL_VIEWS)/,ldpc_engine.lef ldpc_engine_slow.lib ldpc_engine_typical.lib ldpc_engine_fast.lib)
-ENGINE_VIEW_SETTINGS = CLOCK_TREE=1 IN=$(ENGINE)/final.odb SPEF=$(ENGINE)/final.spef \
+ENGINE_VIEW_SETTINGS = CLOCK_TREE=1 SCAN_ARCS=1 IN=$(ENGINE)/final.odb SPEF=$(ENGINE)/final.spef \
 	SDC=constraints/ldpc_engine_func.sdc OUT_DIR=$(ENGINE_FINAL_VIEWS)
 engine-views: $(ENGINE_ROUTED_VIEWS)
 
@@ -534,7 +534,7 @@ FLAT_SDC_ldpc_engine_shift ?= constraints/ldpc_engine_shift.sdc
 define flat_timing
 @mkdir -p $(2)
 @status=0; $(foreach mode,func shift,$(foreach corner,ss ff,\
-$(1) SDC=$(FLAT_SDC_$(3)_$(mode)) MODE=$(mode) CORNER=$(corner) CORNER_LIBS="$(CHECK_LIBS_$(corner))" \
+$(1) SDC=$(FLAT_SDC_$(3)_$(mode)) OWN_FOLDER=$(2) MODE=$(mode) CORNER=$(corner) CORNER_LIBS="$(CHECK_LIBS_$(corner))" \
 $(MEASURE) flow/flat_timing.tcl > $(2)/flat_$(mode)_$(corner).log 2>&1 || status=1; \
 grep -E '^(flat|check|Error)' $(2)/flat_$(mode)_$(corner).log;)) exit $$status
 endef

@@ -22,8 +22,7 @@ set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # MODE
-# Functional mode: the root muxes select core_clk and lane_clk, and every scan flop takes D.
-set_case_analysis 0 [get_ports test_mode]
+# Functional mode: every scan flop takes D.
 set_case_analysis 0 [get_ports scan_en]
 
 # LOADS AND DRIVERS

@@ -1,7 +1,8 @@
 # Times in ps, capacitances in fF.
 
 # SCAN CLOCK
-create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+# The top selects scan_clk at its clock roots, so in shift both clock pins carry it.
+create_clock -name scan_clk -period 10000 [get_ports {core_clk lane_clk}]
 
 # UNCERTAINTY AND DERATES
 set_clock_uncertainty -setup 30 [all_clocks]
@@ -19,8 +20,7 @@ set_timing_derate -early 1.10 -cell_check $sram_cells
 set_timing_derate -late 1.10 -cell_check $sram_cells
 
 # MODE
-# Shift mode: both root muxes select scan_clk and every scan flop takes SI.
-set_case_analysis 1 [get_ports test_mode]
+# Shift mode: every scan flop takes SI.
 set_case_analysis 1 [get_ports scan_en]
 
 # LOADS AND DRIVERS
@@ -46,3 +46,7 @@ set reset_inputs [get_ports {rst_core_n rst_lane_n}]
 set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 # Asynchronous resets: the synchronizer absorbs any arrival, so there is no hold relationship.
 set_false_path -hold -from $reset_inputs
+
+# SYNCHRONIZER FIRST STAGES
+set engine_scope ""
+source [file join [file dirname [info script]] ldpc_engine_first_stages.sdc]

@@ -39,13 +39,6 @@ set_input_delay {*}$scan_reference -min 2000 $tester_inputs
 set_output_delay {*}$scan_reference -max 2000 $tester_outputs
 set_output_delay {*}$scan_reference -min 0 $tester_outputs
 
-# The functional clock ports are held still by the tester during a shift. core_clk and the lane
-# clocks still reach the engines' clock pins, whose registers take scan_clk through the engines'
-# own muxes in this mode, so the ports get the tester's input timing.
-set held_clocks [get_ports {core_clk lane_clk*}]
-set_input_delay {*}$scan_reference -max 2000 $held_clocks
-set_input_delay {*}$scan_reference -min 2000 $held_clocks
-
 # RESETS
 # Every reset port is asynchronous in every mode and reaches only reset synchronizers, here or
 # in the engines: bound the wire at 1 ns and drop the meaningless hold check.

@@ -14,8 +14,7 @@
   "inc": [],
   "clocks": [
     {"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "lane_clk", "period_ns": 2.083, "target_ns": 2.083},
-    {"port": "scan_clk", "period_ns": null, "target_ns": 10.0}
+    {"port": "lane_clk", "period_ns": 2.083, "target_ns": 2.083}
   ],
   "reset": {"port": "rst_core_n", "active": "low", "sync": false},
   "more_resets": [

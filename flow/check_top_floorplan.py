@@ -180,14 +180,20 @@ def check_lane_buffers(design, masters, engine_boxes, engine_pins, report):
         ports = [name for name in design["pins"] if fnmatch.fnmatchcase(name, f"lane{lane}_data*") or name in (f"lane_clk{lane}", f"lane{lane}_mark")]
         cells, lengths, problems = set(), [], []
         for port in ports:
+            # The clock passes its lane's clock mux at the functional input, the data a buffer.
+            clock = port == f"lane_clk{lane}"
             net = next((n for n, members in nets.items() if ("PIN", port) in members), None)
             members = [m for m in nets.get(net, []) if m[0] != "PIN"]
-            if len(members) != 1 or members[0][1] != "A":
-                problems.append(f"{port} drives {members} and not one buffer")
+            if len(members) != 1 or members[0][1] != ("B2" if clock else "A"):
+                problems.append(f"{port} drives {members} and not one {'clock mux' if clock else 'buffer'}")
                 continue
             buffer = members[0][0]
             component = components[buffer]
-            cells.add(component["master"])
+            if clock:
+                if not component["master"].startswith("AO22"):
+                    problems.append(f"{port} reaches {buffer} ({component['master']}), which is not a clock mux")
+            else:
+                cells.add(component["master"])
             if component.get("status") != "FIXED":
                 problems.append(f"{buffer} is not fixed")
             box = footprint(component, masters)
@@ -203,7 +209,7 @@ def check_lane_buffers(design, masters, engine_boxes, engine_pins, report):
             pin_x, pin_y = engine_pins[loads[0][1]]
             target = (engine_boxes[lane][0] + pin_x, engine_boxes[lane][1] + pin_y)
             lengths.append(abs(centre[0] - port_at[0]) + abs(centre[1] - port_at[1]) + abs(target[0] - centre[0]) + abs(target[1] - centre[1]))
-        report.item(len(cells) == 1 and not problems, f"lane {lane}: {len(ports)} ports each through one fixed {'/'.join(sorted(cells)) or 'buffer'} in the south margin{'' if not problems else ': ' + '; '.join(problems[:4])}")
+        report.item(len(cells) == 1 and not problems, f"lane {lane}: {len(ports)} ports each through one fixed {'/'.join(sorted(cells)) or 'buffer'} or the lane clock mux in the south margin{'' if not problems else ': ' + '; '.join(problems[:4])}")
         if lengths:
             spread = max(lengths) - min(lengths)
             report.item(spread <= WIRE_MATCH, f"lane {lane}: port to engine wires {min(lengths):.2f} to {max(lengths):.2f} um (within {WIRE_MATCH} um)")

@@ -1,13 +1,6 @@
 source flow/read_corners.tcl
 set block [ord::get_db_block]
 
-proc port_mux {port} {
-    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
-        if {[[$iterm getMTerm] getName] eq "B2"} { return [$iterm getInst] }
-    }
-    error "no clock mux behind $port"
-}
-
 proc output_net {inst} {
     foreach iterm [$inst getITerms] {
         if {[$iterm isOutputSignal]} { return [$iterm getNet] }
@@ -25,18 +18,19 @@ proc centre_of {iterm} {
 set_wire_rc -clock -layer M5
 
 # LANE ROOT
-# The lane clock mux goes next to the lane_clk pin, so that the lane tree starts at the south edge
-# beside its capture flops rather than at the scan clock pin in the north.
-set lane_mux [port_mux lane_clk]
+# A buffer next to the lane_clk pin drives the lane tree, so that the tree starts at the south
+# edge beside its capture flops.
+set lane_port_net [[$block findBTerm lane_clk] getNet]
 lassign [centre_of [$block findBTerm lane_clk]] pin_x pin_y
-$lane_mux setLocation $pin_x [expr {$pin_y + [ord::microns_to_dbu 2.0]}]
-$lane_mux setPlacementStatus PLACED
+set lane_buffer [insert_buffer -buffer_cell BUFx16f_ASAP7_75t_L -net [$lane_port_net getName] \
+    -location [list [ord::dbu_to_microns $pin_x] [expr {[ord::dbu_to_microns $pin_y] + 2.0}]] \
+    -buffer_name lane_clk_root_buffer -net_name lane_clk_root]
+set lane_root [output_net [$block findInst [get_full_name $lane_buffer]]]
 
 # MACRO CLOCK PINS
 # The SRAM clock pins are taken off the clock before the tree is built and joined to the register
 # tree afterwards, so that the tree builder does not put them on a separate, earlier macro tree.
-set core_mux [port_mux core_clk]
-set core_net [output_net $core_mux]
+set core_net [[$block findBTerm core_clk] getNet]
 set macro_clock_pins {}
 foreach iterm [$core_net getITerms] {
     if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_clock_pins $iterm }
@@ -47,34 +41,38 @@ foreach iterm $macro_clock_pins {
 puts "cts: [llength $macro_clock_pins] macro clock pins taken off [$core_net getName]"
 
 # CORE TRUNK
-# Two buffers carry core_clk from its mux at the north pin to the engine's centre, where the tree
-# begins. The trunk is routed at double width and spacing.
+# Three buffers carry core_clk from its north pin to the engine's centre, where the tree begins:
+# one beside the pin, one halfway and one at the centre. The trunk is routed at double width and
+# spacing.
 set trunk_cell BUFx16f_ASAP7_75t_L
-lassign [$core_mux getLocation] mux_x mux_y
+lassign [centre_of [$block findBTerm core_clk]] pin_x pin_y
+set pin_x [ord::dbu_to_microns $pin_x]
+set pin_y [expr {[ord::dbu_to_microns $pin_y] - 2.0}]
 set centre_x [expr {$engine_width / 2.0}]
 set centre_y [expr {$engine_height / 2.0}]
-set middle_x [expr {([ord::dbu_to_microns $mux_x] + $centre_x) / 2.0}]
-set middle_y [expr {([ord::dbu_to_microns $mux_y] + $centre_y) / 2.0}]
+set middle_x [expr {($pin_x + $centre_x) / 2.0}]
+set middle_y [expr {($pin_y + $centre_y) / 2.0}]
 
 set root_buffer [insert_buffer -buffer_cell $trunk_cell -net [$core_net getName] \
     -location [list $centre_x $centre_y] -buffer_name core_clk_trunk_centre -net_name core_clk_root]
-set middle_buffer [insert_buffer -buffer_cell $trunk_cell -net [[[$core_mux findITerm Y] getNet] getName] \
+set middle_buffer [insert_buffer -buffer_cell $trunk_cell -net [$core_net getName] \
     -location [list $middle_x $middle_y] -buffer_name core_clk_trunk_middle -net_name core_clk_trunk]
-set trunk_buffers [list [$block findInst [get_full_name $root_buffer]] [$block findInst [get_full_name $middle_buffer]]]
+set pin_buffer [insert_buffer -buffer_cell $trunk_cell -net [$core_net getName] \
+    -location [list $pin_x $pin_y] -buffer_name core_clk_trunk_pin -net_name core_clk_pin]
+set trunk_buffers [lmap buffer [list $root_buffer $middle_buffer $pin_buffer] { $block findInst [get_full_name $buffer] }]
 set core_root [output_net [lindex $trunk_buffers 0]]
-set trunk_nets [list [[$core_mux findITerm Y] getNet] [output_net [lindex $trunk_buffers 1]]]
+set trunk_nets [list [output_net [lindex $trunk_buffers 2]] [output_net [lindex $trunk_buffers 1]]]
 
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
 }
-set_dont_touch [concat [get_cells [get_full_name $root_buffer]] [get_cells [get_full_name $middle_buffer]]]
+set_dont_touch [get_cells [lmap buffer [list $root_buffer $middle_buffer $pin_buffer] { get_full_name $buffer }]]
 detailed_placement
 
 # TREES
-# LVT buffers only. The lane tree is the lane mux's output net, which reaches the capture flops and
-# the FIFO's write side and nothing else.
-set lane_root [output_net $lane_mux]
+# LVT buffers only. The lane tree is the lane root buffer's net, which reaches the capture flops
+# and the FIFO's write side and nothing else.
 set lane_sinks [lmap iterm [$lane_root getITerms] { [$iterm getInst] getName }]
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 estimate_parasitics -placement

@@ -8,8 +8,8 @@ proc extract {spef} {
 }
 
 proc misses {} {
-    expr {[sta::worst_slack -corner ss -max] < 0 || [sta::worst_slack -corner ss -min] < 0
-        || [sta::worst_slack -corner ff -min] < 0}
+    expr {[sta::worst_slack -corner ss -max] < 0 || [sta::worst_slack -corner ss -min] < $::hold_target
+        || [sta::worst_slack -corner ff -min] < $::hold_target}
 }
 
 set_routing_layers -signal M2-$engine_top_layer -clock M4-$engine_top_layer

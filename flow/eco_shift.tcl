@@ -6,8 +6,9 @@ source flow/read_corners.tcl
 # write acknowledgement and Gray pointer into the core side's synchronizers. They are repaired
 # here with the shift constraints in place of the functional ones, before the functional rounds,
 # since the timer holds one mode per session once shift is set, and the functional rounds that
-# follow must see what this repair adds. The margin is small: at 8 ps the repair pads over a
-# thousand scan paths that already meet hold, and the padding lands on functional paths too.
+# follow must see what this repair adds. Only the ends under the hold target are repaired: at a
+# margin of 8 ps for every end the repair padded over a thousand scan paths that already met
+# hold, and the padding lands on functional paths too.
 set hold_cells {HB*_ASAP7_75t_L HB*_ASAP7_75t_R}
 set spef [file rootname $::env(OUT)].spef
 
@@ -25,10 +26,10 @@ read_sdc $::env(SHIFT_SDC)
 set_propagated_clock [all_clocks]
 extract $spef
 report_stage "shift"
-if {[sta::worst_slack -corner ss -min] < 0 || [sta::worst_slack -corner ff -min] < 0} {
+if {[sta::worst_slack -corner ss -min] < $hold_target || [sta::worst_slack -corner ff -min] < $hold_target} {
     global_route -start_incremental
     unset_dont_use $hold_cells
-    repair_timing -hold -hold_margin 2 -hold_missed_only -verbose
+    repair_timing -hold -hold_margin $hold_target -hold_missed_only -verbose
     set_dont_use $hold_cells
     detailed_placement
     global_route -end_incremental

@@ -20,14 +20,26 @@ if {$mode eq "func" && [info exists ::env(BLOCK_INSTANCES)]} {
     }
 }
 
+# SYNCHRONIZER FIRST STAGES IN SHIFT
+# The engine's shift constraints leave out hold into its synchronizers' first stages; the same
+# exception is read inside each engine instance here.
+if {$mode eq "shift" && [info exists ::env(BLOCK_INSTANCES)]} {
+    foreach instance $::env(BLOCK_INSTANCES) {
+        set engine_scope $instance/
+        source constraints/ldpc_engine_first_stages.sdc
+        if {![llength $first_stages]} { error "flat timing: no synchronizer first stages in $instance" }
+        puts "flat timing: $instance [llength $first_stages] synchronizer first stages without hold in shift"
+    }
+}
+
 # SCAN FLOPS' D PINS IN SHIFT
 # In shift scan_en is 1, and the scan flop's next state is SI alone: the kit's Liberty gives
 # SDFH and SDFL the next state (!D * !SE) + (!D * !SI) + (SE * !SI) for QN, which with SE at 1 is
 # !SI. The Liberty also carries a hold check on D with no condition, which the case analysis of
-# scan_en therefore does not turn off. Across the hierarchy that check meets the top's and the
-# engines' scan_clk insertions, which differ since each engine takes scan_clk at its own pin
-# (capture is not a signed-off mode). Hold at these D pins is left out of this check in shift
-# only; the layout flow still repairs it at each level and the sign-off checks it there.
+# scan_en therefore does not turn off. Across the hierarchy that check meets the engines' two
+# clock pins, which are not balanced in shift: lane_clk comes from the lane's mux at the south
+# edge and core_clk through the trunk. Hold at these D pins is left out of this check in shift
+# only; each level's own shift constraints keep it, and the sign-off checks it there.
 if {$mode eq "shift"} {
     set scan_d_pins {}
     foreach cell [get_cells -hierarchical *] {

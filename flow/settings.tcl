@@ -46,3 +46,10 @@ set tap_distance 25
 
 # PLACEMENT
 set place_density 0.62
+
+# REPAIR TARGETS
+# The sign-off extracts its own parasitics, and its hold slack came out up to 3.6 ps under
+# this flow's: -1.3 ps against +2.3 ps (top, shift, FF) and -1.0 ps against +1.5 ps (engine,
+# shift, FF). Hold is therefore repaired wherever it is under that gap rounded up, plus 2 ps.
+set extraction_gap 4.0
+set hold_target [expr {$extraction_gap + 2.0}]

@@ -116,7 +116,8 @@ set config_net [output_net $config_mux]
 set macro_clock_pins {}
 foreach net [list $core_net $config_net] {
     foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isBlock]} { lappend macro_clock_pins [list $iterm $net] }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] && ![string match u_engine* [$inst getName]]} { lappend macro_clock_pins [list $iterm $net] }
     }
 }
 foreach entry $macro_clock_pins {
@@ -125,9 +126,11 @@ foreach entry $macro_clock_pins {
 puts "top cts: [llength $macro_clock_pins] macro clock pins taken off the register nets"
 
 # CORE TRUNK
-# core_clk is buffered at its pin and runs on M6 and M7 to one buffer between each pair of
-# engine pins, a quarter of the die from each side, and from there to one buffer above each
-# engine pin. The top's own registers hang from the first buffer through their clock mux.
+# core_clk passes the core clock mux beside its pin, so that the engines take scan_clk through
+# the same trunk in shift, and is buffered there. It then runs on M6 and M7 to one buffer
+# between each pair of engine pins, a quarter of the die from each side, and from there to one
+# buffer above each engine pin. The top's own registers hang from a buffer of their own beside
+# the root buffer.
 set trunk_root_cell BUFx16f_ASAP7_75t_L
 set trunk_split_cell BUFx12f_ASAP7_75t_L
 set trunk_leaf_cell BUFx8_ASAP7_75t_L
@@ -137,9 +140,26 @@ lassign [centre_of [$block findBTerm core_clk]] pin_x pin_y
 set pin_x [um $pin_x]
 set pin_y [um $pin_y]
 
-set root [placed_buffer $trunk_root_cell -net core_clk -location [list $pin_x [expr {$pin_y - 3.0}]] \
+# CLOCK MUXES
+# Both of the top's clock muxes stand beside the core_clk pin, so that scan_clk reaches them
+# at the same time in shift. cfg_clk is carried there from its pin on the west edge by two
+# buffers.
+$core_mux setLocation [dbu [expr {$pin_x + 2.0}]] [dbu [expr {$pin_y - 3.0}]]
+$core_mux setPlacementStatus PLACED
+$config_mux setLocation [dbu [expr {$pin_x - 2.0}]] [dbu [expr {$pin_y - 3.0}]]
+$config_mux setPlacementStatus PLACED
+
+set top_sinks {}
+foreach iterm [$core_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match u_engine* [[$iterm getInst] getName]]} {
+        lappend top_sinks [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    }
+}
+set root [placed_buffer $trunk_root_cell -net [$core_net getName] -location [list [expr {$pin_x + 2.0}] [expr {$pin_y - 6.0}]] \
     -buffer_name core_clk_root -net_name core_clk_trunk]
 set trunk_buffers [list $root]
+set top_root [placed_buffer $trunk_split_cell -load_pins $top_sinks -location [list [expr {$pin_x + 2.0}] [expr {$pin_y - 9.0}]] \
+    -buffer_name core_clk_top -net_name core_clk_top_tree]
 
 set engine_x {}
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -156,14 +176,6 @@ for {set lane 0} {$lane < 4} {incr lane} {
         -location [list [lindex $engine_x $lane] $split_y] -buffer_name core_clk_engine$lane -net_name core_clk_engine$lane]
 }
 
-# CLOCK MUXES
-# Both of the top's clock muxes stand beside the root buffer, so that scan_clk reaches them at
-# the same time in shift. cfg_clk is carried there from its pin on the west edge by two buffers.
-$core_mux setLocation [dbu [expr {$pin_x + 2.0}]] [dbu [expr {$pin_y - 6.0}]]
-$core_mux setPlacementStatus PLACED
-$config_mux setLocation [dbu [expr {$pin_x - 2.0}]] [dbu [expr {$pin_y - 6.0}]]
-$config_mux setPlacementStatus PLACED
-
 lassign [centre_of [$block findBTerm cfg_clk]] config_x config_y
 set config_x [um $config_x]
 set config_y [um $config_y]
@@ -173,7 +185,7 @@ lappend trunk_buffers [placed_buffer $trunk_root_cell -load_pins [get_pins [$con
     -location [list [expr {($config_x + $pin_x) / 2.0}] [expr {($config_y + $pin_y - 6.0) / 2.0}]] \
     -buffer_name cfg_clk_middle -net_name cfg_clk_middle]
 
-set trunk_nets [lmap buffer $trunk_buffers { output_net $buffer }]
+set trunk_nets [concat [list $core_net] [lmap buffer $trunk_buffers { output_net $buffer }]]
 create_ndr -name clock_trunk -width *2 -spacing *2
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net [$net getName]
@@ -188,11 +200,13 @@ foreach buffer $trunk_buffers {
 }
 
 # TREES
-# LVT buffers only, one tree below each clock mux. The lane clocks stop at the lane buffers that
-# the floorplan placed, and scan_clk reaches the registers through the same muxes in shift.
+# LVT buffers only, one tree below the top's core_clk buffer and one below the cfg_clk mux. The
+# lane clocks stop at the lane clock muxes that the floorplan placed, and scan_clk reaches the
+# registers through the same muxes in shift.
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set core_tree [output_net $top_root]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [list [$core_net getName] [$config_net getName]] \
+clock_tree_synthesis -clk_nets [list [$core_tree getName] [$config_net getName]] \
     -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40 -apply_ndr none {*}$::env(CTS_ARGS)
 
@@ -224,6 +238,7 @@ set macro_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
 set macro_pins {}
 foreach entry $macro_clock_pins {
     lassign $entry iterm root
+    if {$root eq $core_net} { set root $core_tree }
     dict lappend macro_pins [[$iterm getInst] getName] $iterm
     dict set macro_roots [[$iterm getInst] getName] $root
 }
@@ -268,39 +283,51 @@ report_clock_figures "tree"
 # DELAY TO THE ENGINES
 # The top's registers would see core_clk long before the engines' registers, whose insertion
 # is the trunk plus the engine's own tree as its view gives it. A chain of buffers after the
-# core mux delays the whole top tree to the engines' mean arrival at SS, and one after the cfg
-# mux brings cfg_clk to the same time, so that core and cfg registers exchange data unskewed.
-# The chains sit after the muxes so that scan_clk sees the same delay in shift.
+# top's core_clk buffer delays the whole top tree to the engines' mean arrival, and one after
+# the cfg mux brings cfg_clk to the same time, so that core and cfg registers exchange data
+# unskewed. The chains sit after the muxes so that scan_clk sees the same delay in shift.
+# A buffer scales less from FF to SS than the engine's wire-heavy tree, so no chain length
+# balances both corners: a chain takes the length that leaves the smaller of the two gaps'
+# larger magnitude.
 set chain_cell BUFx4_ASAP7_75t_L
 
-proc lengthen_chain {mux name target_proc} {
+proc worst_gap {gaps} { tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }] }
+
+proc lengthen_chain {driver name target_proc} {
     global chain_cell
     set chain {}
-    lassign [$mux getLocation] x y
-    set step 0.0
+    lassign [$driver getLocation] x y
+    set steps {}
     while {1} {
-        set gap [uplevel #0 $target_proc]
-        if {[llength $chain] && $step <= 0} { error "top cts: $name chain buffer adds no delay" }
-        if {$gap < ($step > 0 ? $step / 2.0 : 5.0)} break
-        if {[llength $chain] >= 40} { error "top cts: $name chain needs over 40 buffers, $gap ps short" }
-        set buffer [placed_buffer $chain_cell -net [[output_net $mux] getName] \
+        set gaps [uplevel #0 $target_proc]
+        if {[llength $steps]} {
+            if {[tcl::mathfunc::min {*}$steps] <= 0} { error "top cts: $name chain buffer adds no delay" }
+            set next [lmap gap $gaps step $steps { expr {$gap - $step} }]
+            if {[worst_gap $next] >= [worst_gap $gaps]} break
+        } elseif {[tcl::mathfunc::min {*}$gaps] < 5.0} {
+            break
+        }
+        if {[llength $chain] >= 40} { error "top cts: $name chain needs over 40 buffers, [join $gaps /] ps short" }
+        set buffer [placed_buffer $chain_cell -net [[output_net $driver] getName] \
             -location [list [um [expr {$x + ([llength $chain] % 8) * [dbu 1.0]}]] [um [expr {$y - ([llength $chain] / 8) * [dbu 0.27]}]]] \
             -buffer_name ${name}_delay -net_name ${name}_delay]
         lappend chain $buffer
         detailed_placement
         estimate_parasitics -placement
-        set step [expr {$gap - [uplevel #0 $target_proc]}]
-        puts [format "top cts: %s chain %d buffers, %.1f ps short before the last, %.1f ps a buffer" \
-            $name [llength $chain] $gap $step]
+        set steps [lmap gap $gaps after [uplevel #0 $target_proc] { expr {$gap - $after} }]
+        puts [format "top cts: %s chain %d buffers, %s ps short at SS/FF before the last, %s ps a buffer" \
+            $name [llength $chain] [join [lmap gap $gaps {format %.1f $gap}] /] [join [lmap step $steps {format %.1f $step}] /]]
     }
     return $chain
 }
 
-set core_chain [lengthen_chain $core_mux core_clk_top \
-    {expr {[mean [lmap entry [engine_arrivals ss] {lindex $entry 1}]] - [register_arrival core_clk ss]}}]
+proc engine_gap {corner} {
+    expr {[mean [lmap entry [engine_arrivals $corner] {lindex $entry 1}]] - [register_arrival core_clk $corner]}
+}
+set core_chain [lengthen_chain $top_root core_clk_top {list [engine_gap ss] [engine_gap ff]}]
 set config_chain [lengthen_chain $config_mux cfg_clk_top \
-    {expr {[register_arrival core_clk ss] - [register_arrival cfg_clk ss]}}]
-set_dont_touch [get_cells [lmap buffer [concat $core_chain $config_chain $macro_buffers] { $buffer getName }]]
+    {lmap corner {ss ff} {expr {[register_arrival core_clk $corner] - [register_arrival cfg_clk $corner]}}}]
+set_dont_touch [get_cells [lmap buffer [concat [list $top_root] $core_chain $config_chain $macro_buffers] { $buffer getName }]]
 puts "top cts: [llength $core_chain] buffers delay core_clk at the top, [llength $config_chain] delay cfg_clk"
 report_clock_figures "balanced"
 

@@ -125,7 +125,17 @@ puts "channel rows removed: $removed_rows"
 
 # LANE PINS
 # Each lane port stands on the south edge exactly under its engine pin, so that the port,
-# its buffer and the engine pin lie on one vertical line.
+# its buffer and the engine pin lie on one vertical line. The lane clock reaches its engine
+# pin through the lane's clock mux, whose functional input is the port.
+proc lane_clock_mux {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match AO22* [[[$driver getInst] getMaster] getName]]} { return "" }
+    set mux [$driver getInst]
+    set input [[$mux findITerm B2] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]] != 1 || [llength [$input getITerms]] != 1} { return "" }
+    return $mux
+}
+
 set lane_ports {}
 for {set lane 0} {$lane < 4} {incr lane} {
     set inst [$block findInst u_engine$lane]
@@ -135,13 +145,20 @@ for {set lane 0} {$lane < 4} {incr lane} {
         if {![string match lane_* $pin] && $pin ne "rst_lane_n"} continue
         set net [$iterm getNet]
         if {$net eq "NULL"} { error "u_engine$lane/$pin is not connected" }
-        set bterms [$net getBTerms]
-        if {[llength $bterms] != 1} { error "u_engine$lane/$pin is not driven by a port alone" }
+        set mux ""
+        if {$pin eq "lane_clk"} {
+            set mux [lane_clock_mux $net]
+            if {$mux eq "" || [llength [$net getITerms]] != 2} { error "u_engine$lane/lane_clk is not driven by a lane clock mux alone" }
+            set bterms [[[$mux findITerm B2] getNet] getBTerms]
+        } else {
+            set bterms [$net getBTerms]
+            if {[llength $bterms] != 1} { error "u_engine$lane/$pin is not driven by a port alone" }
+        }
         set port [[lindex $bterms 0] getName]
         set box [[$iterm getMTerm] getBBox]
         set x [um [expr {$origin_x + ([$box xMin] + [$box xMax]) / 2}]]
         place_pin -pin_name $port -layer $pin_layer_vertical -location [list $x 0] -force_to_die_boundary
-        lappend lane_ports [list $lane $pin $port $iterm $x]
+        lappend lane_ports [list $lane $pin $port $iterm $x $mux]
     }
 }
 
@@ -241,18 +258,30 @@ proc place_near {inst x rows} {
 }
 
 # LANE BUFFERS
-# lane_clkK and its data and marker each pass one buffer of the same cell, on the line from
-# its port to its engine pin, so that clock and data see the same cell and the same length
-# of wire. A buffer goes in the row nearest the middle of the margin where it fits; the
-# buffers and their nets are kept from repair.
+# laneK_data and laneK_mark each pass one buffer, and lane_clkK its clock mux, on the line from
+# the port to the engine pin, so that clock and data see one cell and the same length of wire.
+# A cell goes in the row nearest the middle of the margin where it fits; the cells and their
+# nets are kept from repair.
 set lane_buffer BUFx4_ASAP7_75t_L
 set buffer_master [$db findMaster $lane_buffer]
 set margin_rows [rows_by_distance 0 $engine_floor [ord::microns_to_dbu [expr {$engine_y / 2.0}]]]
 
+set lane_muxes {}
+foreach entry $lane_ports {
+    lassign $entry lane pin port iterm x mux
+    if {$mux eq ""} continue
+    place_near $mux $x $margin_rows
+    $mux setDoNotTouch 1
+    [[$mux findITerm B2] getNet] setDoNotTouch 1
+    [$iterm getNet] setDoNotTouch 1
+    lappend lane_muxes $mux
+}
+puts "lane clock muxes: [llength $lane_muxes]"
+
 set buffered 0
 foreach entry $lane_ports {
-    lassign $entry lane pin port iterm x
-    if {$pin eq "rst_lane_n"} continue
+    lassign $entry lane pin port iterm x mux
+    if {$pin in {rst_lane_n lane_clk}} continue
     set input [$iterm getNet]
     set name [string map {[ _ ] ""} $port]
     set buffer [odb::dbInst_create $block $buffer_master lane_buffer_$name]
@@ -276,7 +305,7 @@ puts "lane buffers: $buffered of $lane_buffer"
 set strip_rows [rows_by_distance $strip_floor [ord::microns_to_dbu $die_height] $strip_floor]
 set synchronizers 0
 foreach entry $lane_ports {
-    lassign $entry lane pin port iterm x
+    lassign $entry lane pin port iterm x mux
     if {$pin ne "rst_lane_n"} continue
     foreach reader [[$iterm getNet] getITerms] {
         set inst [$reader getInst]
@@ -287,14 +316,17 @@ foreach entry $lane_ports {
 }
 puts "lane reset synchronizer flops placed: $synchronizers"
 
-# The south margin is a fence of the lane buffers alone, so that no other cell is drawn to
-# the lane pins.
+# The south margin is a fence of the lane buffers and lane clock muxes alone, so that no other
+# cell is drawn to the lane pins.
 set fence [odb::dbRegion_create $block lane_buffers]
 $fence setRegionType EXCLUSIVE
 odb::dbBox_create $fence 0 0 [ord::microns_to_dbu $die_width] $engine_floor
 set group [odb::dbGroup_create $fence lane_buffers]
 foreach inst [$block getInsts] {
     if {[string match lane_buffer_* [$inst getName]]} { $group addInst $inst }
+}
+foreach mux $lane_muxes {
+    $group addInst $mux
 }
 
 # SCAN FLOPS

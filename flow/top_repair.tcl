@@ -26,8 +26,8 @@ proc repair_electrical {} {
 }
 
 proc misses {} {
-    expr {[sta::worst_slack -corner ss -max] < 0 || [sta::worst_slack -corner ss -min] < 2
-        || [sta::worst_slack -corner ff -min] < 2 || [electrical_misses] > 0}
+    expr {[sta::worst_slack -corner ss -max] < 0 || [sta::worst_slack -corner ss -min] < $::hold_target
+        || [sta::worst_slack -corner ff -min] < $::hold_target || [electrical_misses] > 0}
 }
 
 proc repair_hold {margin} {

@@ -23,12 +23,8 @@ module ldpc_engine
   input  logic                       dec_ready,
 
   // TEST
-  input  logic                       scan_clk,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                       scan_en,        // reaches the scan flops after stitching
-  /* verilator lint_on UNUSEDSIGNAL */
-  input  logic                       test_mode,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]                 scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]                 scan_out
@@ -36,24 +32,6 @@ module ldpc_engine
 
   // Chains are stitched after placement.
   assign scan_out = '0;
-
-  // CLOCK ROOTS
-  logic clk;
-  logic lane_clock;
-
-  ldpc_clock_mux u_core_clock_mux (
-    .clk       (core_clk),
-    .scan_clk  (scan_clk),
-    .test_mode (test_mode),
-    .clk_out   (clk)
-  );
-
-  ldpc_clock_mux u_lane_clock_mux (
-    .clk       (lane_clk),
-    .scan_clk  (scan_clk),
-    .test_mode (test_mode),
-    .clk_out   (lane_clock)
-  );
 
   // RESETS
   logic core_reset_n;
@@ -64,13 +42,13 @@ module ldpc_engine
   logic lane_reset_core;
 
   ldpc_reset_sync u_core_reset_sync (
-    .clk        (clk),
+    .clk        (core_clk),
     .rst_n      (rst_core_n),
     .rst_sync_n (core_reset_n)
   );
 
   ldpc_reset_sync u_lane_reset_sync (
-    .clk        (lane_clock),
+    .clk        (lane_clk),
     .rst_n      (rst_lane_n),
     .rst_sync_n (lane_reset_n)
   );
@@ -78,7 +56,7 @@ module ldpc_engine
   // The lane reset is also taken into core_clk, where it empties the FIFO's read side and drops
   // the codeword being loaded.
   ldpc_reset_sync u_lane_reset_core_sync (
-    .clk        (clk),
+    .clk        (core_clk),
     .rst_n      (rst_lane_n),
     .rst_sync_n (lane_reset_core_n)
   );
@@ -97,7 +75,7 @@ module ldpc_engine
   logic [6:0]            info_words;
 
   ldpc_engine_control u_control (
-    .clk            (clk),
+    .clk            (core_clk),
     .reset          (reset),
     .ctl_arm        (ctl_arm),
     .ctl_abort      (ctl_abort),
@@ -119,11 +97,11 @@ module ldpc_engine
   logic                        entry_ready;
 
   ldpc_lane u_lane (
-    .lane_clk        (lane_clock),
+    .lane_clk        (lane_clk),
     .lane_reset      (lane_reset),
     .lane_data       (lane_data),
     .lane_mark       (lane_mark),
-    .clk             (clk),
+    .clk             (core_clk),
     .reset           (reset),
     .lane_reset_core (lane_reset_core),
     .flush           (flush),
@@ -147,7 +125,7 @@ module ldpc_engine
   logic [LANE_BUS_WIDTH-1:0] load_wr_data;
 
   ldpc_loader u_loader (
-    .clk          (clk),
+    .clk          (core_clk),
     .reset        (reset),
     .flush        (flush),
     .armed        (armed),
@@ -185,7 +163,7 @@ module ldpc_engine
   logic [1:0]            bank_fail;
 
   ldpc_bank_manager u_bank_manager (
-    .clk                (clk),
+    .clk                (core_clk),
     .reset              (reset),
     .flush              (flush),
     .load_start         (load_start),
@@ -219,7 +197,7 @@ module ldpc_engine
   logic [LANE_BUS_WIDTH-1:0] output_rd_data;
 
   ldpc_posterior_banks u_banks (
-    .clk             (clk),
+    .clk             (core_clk),
     .reset           (reset),
     .decoding        (decoding),
     .decoding_bank   (decoding_bank),
@@ -241,7 +219,7 @@ module ldpc_engine
 
   // DECODER CORE
   ldpc_decoder u_decoder (
-    .clk         (clk),
+    .clk         (core_clk),
     .reset       (reset),
     .flush       (flush),
     .start       (decoder_start),
@@ -267,7 +245,7 @@ module ldpc_engine
   logic       head_pop;
 
   ldpc_record_queue u_records (
-    .clk        (clk),
+    .clk        (core_clk),
     .reset      (reset),
     .flush      (flush),
     .push       (record_push),
@@ -281,7 +259,7 @@ module ldpc_engine
 
   // OUTPUT UNIT
   ldpc_output u_output (
-    .clk             (clk),
+    .clk             (core_clk),
     .reset           (reset),
     .flush           (flush),
     .column_words    (column_words),

@@ -81,6 +81,21 @@ module ldpc_top (
     .clk_out   (clk_cfg)
   );
 
+  // One mux for each lane, placed beside the lane's pins, in front of its engine's lane_clk pin.
+  logic [3:0] lane_clk;
+  logic [3:0] clk_lane;
+
+  assign lane_clk = {lane_clk3, lane_clk2, lane_clk1, lane_clk0};
+
+  for (genvar k = 0; k < 4; k++) begin : g_lane_clock
+    ldpc_clock_mux u_lane_clock_mux (
+      .clk       (lane_clk[k]),
+      .scan_clk  (scan_clk),
+      .test_mode (test_mode),
+      .clk_out   (clk_lane[k])
+    );
+  end
+
   // RESET SYNCHRONIZERS
   logic       core_rst_sync_n;
   logic       cfg_rst_sync_n;
@@ -261,11 +276,11 @@ module ldpc_top (
   logic [3:0]       dec_ready;
 
   ldpc_engine u_engine0 (
-    .lane_clk       (lane_clk0),
+    .lane_clk       (clk_lane[0]),
     .rst_lane_n     (rst_lane0_n),
     .lane_data      (lane0_data),
     .lane_mark      (lane0_mark),
-    .core_clk       (core_clk),
+    .core_clk       (clk_core),
     .rst_core_n     (rst_core_n),
     .ctl_arm        (ctl_arm),
     .ctl_abort      (ctl_abort),
@@ -277,19 +292,17 @@ module ldpc_top (
     .dec_last       (dec_last[0]),
     .dec_status     (dec_status[0]),
     .dec_ready      (dec_ready[0]),
-    .scan_clk       (scan_clk),
     .scan_en        (scan_en),
-    .test_mode      (test_mode),
     .scan_in        (scan_in[7:4]),
     .scan_out       (scan_out[7:4])
   );
 
   ldpc_engine u_engine1 (
-    .lane_clk       (lane_clk1),
+    .lane_clk       (clk_lane[1]),
     .rst_lane_n     (rst_lane1_n),
     .lane_data      (lane1_data),
     .lane_mark      (lane1_mark),
-    .core_clk       (core_clk),
+    .core_clk       (clk_core),
     .rst_core_n     (rst_core_n),
     .ctl_arm        (ctl_arm),
     .ctl_abort      (ctl_abort),
@@ -301,19 +314,17 @@ module ldpc_top (
     .dec_last       (dec_last[1]),
     .dec_status     (dec_status[1]),
     .dec_ready      (dec_ready[1]),
-    .scan_clk       (scan_clk),
     .scan_en        (scan_en),
-    .test_mode      (test_mode),
     .scan_in        (scan_in[11:8]),
     .scan_out       (scan_out[11:8])
   );
 
   ldpc_engine u_engine2 (
-    .lane_clk       (lane_clk2),
+    .lane_clk       (clk_lane[2]),
     .rst_lane_n     (rst_lane2_n),
     .lane_data      (lane2_data),
     .lane_mark      (lane2_mark),
-    .core_clk       (core_clk),
+    .core_clk       (clk_core),
     .rst_core_n     (rst_core_n),
     .ctl_arm        (ctl_arm),
     .ctl_abort      (ctl_abort),
@@ -325,19 +336,17 @@ module ldpc_top (
     .dec_last       (dec_last[2]),
     .dec_status     (dec_status[2]),
     .dec_ready      (dec_ready[2]),
-    .scan_clk       (scan_clk),
     .scan_en        (scan_en),
-    .test_mode      (test_mode),
     .scan_in        (scan_in[15:12]),
     .scan_out       (scan_out[15:12])
   );
 
   ldpc_engine u_engine3 (
-    .lane_clk       (lane_clk3),
+    .lane_clk       (clk_lane[3]),
     .rst_lane_n     (rst_lane3_n),
     .lane_data      (lane3_data),
     .lane_mark      (lane3_mark),
-    .core_clk       (core_clk),
+    .core_clk       (clk_core),
     .rst_core_n     (rst_core_n),
     .ctl_arm        (ctl_arm),
     .ctl_abort      (ctl_abort),
@@ -349,9 +358,7 @@ module ldpc_top (
     .dec_last       (dec_last[3]),
     .dec_status     (dec_status[3]),
     .dec_ready      (dec_ready[3]),
-    .scan_clk       (scan_clk),
     .scan_en        (scan_en),
-    .test_mode      (test_mode),
     .scan_in        (scan_in[19:16]),
     .scan_out       (scan_out[19:16])
   );

@@ -82,7 +82,7 @@ module reset_tb;
     .lane_data(10'd0), .lane_mark(1'b0),
     .ctl_arm(1'b0), .ctl_abort(1'b0), .ctl_code(4'd0), .ctl_max_iter(3'd0), .ctl_early_stop(1'b0),
     .dec_data(dec_data), .dec_valid(dec_valid), .dec_last(dec_last), .dec_status(dec_status), .dec_ready(1'b1),
-    .scan_clk(1'b0), .scan_en(1'b0), .test_mode(1'b0), .scan_in(4'd0), .scan_out(scan_out)
+    .scan_en(1'b0), .scan_in(4'd0), .scan_out(scan_out)
   );
 
   wire [CONTROLS-1:0] control = {dec_status[5:0], dec_last, dec_valid};

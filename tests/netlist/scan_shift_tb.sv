@@ -13,11 +13,11 @@ module scan_shift_tb;
   // DUT
   logic              scan_clk = 1'b0;
   logic              scan_en = 1'b1;
-  logic              test_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
 
 `ifdef TOP_LEVEL
+  logic       test_mode = 1'b1;
   wire [63:0] m_axis_tdata;
   wire [7:0]  m_axis_tkeep;
   wire [1:0]  m_axis_tuser;
@@ -47,12 +47,13 @@ module scan_shift_tb;
   wire [5:0]  dec_status;
   wire        dec_valid, dec_last;
 
+  // The engine has no scan clock pin: in shift its two clock pins carry scan_clk.
   ldpc_engine dut (
-    .core_clk(1'b0), .rst_core_n(1'b0), .lane_clk(1'b0), .rst_lane_n(1'b0),
+    .core_clk(scan_clk), .rst_core_n(1'b0), .lane_clk(scan_clk), .rst_lane_n(1'b0),
     .lane_data(10'd0), .lane_mark(1'b0),
     .ctl_arm(1'b0), .ctl_abort(1'b0), .ctl_code(4'd0), .ctl_max_iter(3'd0), .ctl_early_stop(1'b0),
     .dec_data(dec_data), .dec_valid(dec_valid), .dec_last(dec_last), .dec_status(dec_status), .dec_ready(1'b0),
-    .scan_clk(scan_clk), .scan_en(scan_en), .test_mode(test_mode), .scan_in(scan_in), .scan_out(scan_out)
+    .scan_en(scan_en), .scan_in(scan_in), .scan_out(scan_out)
   );
 `endif
 
