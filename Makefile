@@ -117,7 +117,8 @@ FAST_LIBS := \
 	$(MACRO_LIBS)
 ENGINE_CORNER_SETTINGS = LEVEL=ldpc_engine SDC=constraints/ldpc_engine_func.sdc SHIFT_SDC=constraints/ldpc_engine_shift.sdc \
 	REPAIR_LIBS="$(REPAIR_LIBS)" REPAIR_LEFS="$(REPAIR_LEFS)" FAST_LIBS="$(FAST_LIBS)"
-ENGINE_LAYOUT_SCRIPTS := flow/settings.tcl flow/read_corners.tcl flow/reroute.tcl
+ENGINE_SHIFT_SDC := constraints/ldpc_engine_shift.sdc constraints/ldpc_engine_shift_crossings.sdc
+ENGINE_LAYOUT_SCRIPTS := flow/settings.tcl flow/read_corners.tcl flow/reroute.tcl $(ENGINE_FUNC_SDC) $(ENGINE_SHIFT_SDC)
 
 $(ENGINE)/cts.odb $(ENGINE)/routed.odb $(ENGINE)/eco_shift.odb $(ENGINE)/eco.odb $(ENGINE)/final.def: private TOOL_THREADS = $(ROUTE_THREADS)
 
@@ -131,7 +132,7 @@ $(ENGINE)/routed.odb: $(ENGINE)/cts.odb $(ENGINE_LAYOUT_SCRIPTS) flow/route.tcl
 
 # Hold on extracted wires in shift mode, then setup and hold in the functional mode, each
 # repaired on the routed database where it misses. The finish stage reports both modes.
-$(ENGINE)/eco_shift.odb: $(ENGINE)/routed.odb $(ENGINE_LAYOUT_SCRIPTS) flow/eco_shift.tcl constraints/ldpc_engine_shift.sdc
+$(ENGINE)/eco_shift.odb: $(ENGINE)/routed.odb $(ENGINE_LAYOUT_SCRIPTS) flow/eco_shift.tcl
 	$(ENGINE_CORNER_SETTINGS) CLOCK_TREE_BUILT=1 IN=$< OUT=$@ \
 	$(LAYOUT) flow/eco_shift.tcl > $(ENGINE)/eco_shift.log 2>&1 || (tail -20 $(ENGINE)/eco_shift.log; exit 1)
 
@@ -236,7 +237,8 @@ gds-top: $(TOP)/final.gds
 TOP_CORNER_SETTINGS = LEVEL=ldpc_top SDC=constraints/ldpc_top_func.sdc SHIFT_SDC=constraints/ldpc_top_shift.sdc \
 	LAYOUT_LIBS="$(TOP_LIBS)" FAST_LIBS="$(FAST_LIBS) $(ENGINE_FINAL_VIEWS)/ldpc_engine_fast.lib" \
 	REPAIR_LIBS="$(REPAIR_LIBS)" REPAIR_LEFS="$(REPAIR_LEFS)"
-TOP_LAYOUT_SCRIPTS := flow/settings.tcl flow/read_corners.tcl flow/top_repair.tcl flow/reroute.tcl $(ENGINE_ROUTED_VIEWS)
+TOP_LAYOUT_SCRIPTS := flow/settings.tcl flow/read_corners.tcl flow/top_repair.tcl flow/reroute.tcl $(ENGINE_ROUTED_VIEWS) \
+	constraints/ldpc_top_func.sdc constraints/ldpc_top_shift.sdc
 
 $(TOP)/cts.odb $(TOP)/routed.odb $(TOP)/eco_shift.odb $(TOP)/eco.odb $(TOP)/final.def: private TOOL_THREADS = $(ROUTE_THREADS)
 
@@ -250,7 +252,7 @@ $(TOP)/routed.odb: $(TOP)/cts.odb $(TOP_LAYOUT_SCRIPTS) flow/top_route.tcl
 	$(TOP_CORNER_SETTINGS) CLOCK_TREE_BUILT=1 IN=$< OUT=$@ \
 	$(LAYOUT) flow/top_route.tcl > $(TOP)/route.log 2>&1 || (tail -20 $(TOP)/route.log; exit 1)
 
-$(TOP)/eco_shift.odb: $(TOP)/routed.odb $(TOP_LAYOUT_SCRIPTS) flow/top_eco_shift.tcl constraints/ldpc_top_shift.sdc
+$(TOP)/eco_shift.odb: $(TOP)/routed.odb $(TOP_LAYOUT_SCRIPTS) flow/top_eco_shift.tcl
 	$(TOP_CORNER_SETTINGS) CLOCK_TREE_BUILT=1 IN=$< OUT=$@ \
 	$(LAYOUT) flow/top_eco_shift.tcl > $(TOP)/eco_shift.log 2>&1 || (tail -20 $(TOP)/eco_shift.log; exit 1)
 
@@ -499,7 +501,7 @@ check-clocks-engine: $(CHECK_SCRIPTS) flow/read_routed.tcl
 TOP_FLAT_INPUTS := $(TOP)/final.v $(TOP)/final.spef $(ENGINE)/final.v $(ENGINE)/final.spef
 TOP_MEASURE = LEVEL=ldpc_top READ_SCRIPT=flow/read_flat.tcl NETLISTS="$(TOP)/final.v $(ENGINE)/final.v" \
 	SPEF=$(TOP)/final.spef BLOCK_SPEF=$(ENGINE)/final.spef BLOCK_INSTANCES="$(ENGINE_INSTANCES)" \
-	SDC=constraints/ldpc_top_func.sdc
+	SDC=constraints/ldpc_top_func.sdc OWN_FOLDER=$(OWN_TOP)
 
 define require_inputs
 @missing=""; for file in $(1); do [ -f $$file ] || missing="$$missing $$file"; done; \
@@ -549,6 +551,19 @@ check-flat-timing-engine: flow/flat_timing.tcl flow/read_flat.tcl flow/check_com
 	$(call require_inputs,$(ENGINE)/final.v $(ENGINE)/final.spef)
 	$(call flat_timing,LEVEL=ldpc_engine NETLISTS=$(ENGINE)/final.v SPEF=$(ENGINE)/final.spef,$(OWN_ENGINE),ldpc_engine)
 
+# LANE TO CORE EXCEPTIONS IN SHIFT
+# Each pattern of the engine's shift-mode hold exceptions must select cells, the first stages as
+# many as the RTL implies. Every path from a first stage must end at the D pin of a scan flop
+# whose SE comes from scan_en, and every pin where the FIFO-word exception ends must be such a
+# D pin. The top has no such exception and no data synchronizer of its own.
+check-sync-stages-engine: $(ENGINE_NETLIST) tests/netlist/sync_stages.py tests/netlist/scan_chains.py
+	python3 tests/netlist/sync_stages.py --level ldpc_engine --netlist $(ENGINE_NETLIST) --sdc constraints/ldpc_engine_shift.sdc \
+	--rtl $(ENGINE_RTL) --lef $(CELL_LEFS) $(REPAIR_LEFS) $(MACRO_LEFS)
+
+check-sync-stages-top: $(TOP_NETLIST) tests/netlist/sync_stages.py tests/netlist/scan_chains.py
+	python3 tests/netlist/sync_stages.py --level ldpc_top --netlist $(TOP_NETLIST) --sdc constraints/ldpc_top_shift.sdc --no-stages \
+	--blocks ldpc_engine --rtl $(TOP_RTL) --lef $(CELL_LEFS) $(REPAIR_LEFS) $(TOP_LEFS)
+
 # LANE AND CLOCK REPORT
 # The two levels' clock and lane reports of the routed layouts, as one record under runs/.
 .PHONY: clock-lane-report
@@ -560,8 +575,8 @@ clock-lane-report: check-clocks-engine check-clocks-top
 	> runs/clock_lane_report.rst
 
 # ALL OWN CHECKS
-OWN_STEPS := check-scan-engine check-reset-engine check-clocks-engine check-flat-timing-engine \
-	check-scan-top check-reset-top check-channels check-clocks-top check-flat-timing
+OWN_STEPS := check-scan-engine check-reset-engine check-sync-stages-engine check-clocks-engine check-flat-timing-engine \
+	check-scan-top check-reset-top check-sync-stages-top check-channels check-clocks-top check-flat-timing
 
 own-checks:
 	@mkdir -p $(OWN)
@@ -602,6 +617,12 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS)
 	--swap-clock-driver u_lane.u_capture.fall HB4xp67_ASAP7_75t_L
 	python3 tests/mutants/def_mutant.py --def $(ENGINE)/final.def --out $(OWN_BAD)/all_slvt.def --flavour R SL
 	python3 tests/mutants/def_mutant.py --def $(TOP)/placed.def --out $(OWN_BAD)/wide_channel.def --move u_engine3 3.0
+	python3 tests/mutants/netlist_mutant.py --netlist $(ENGINE_NETLIST) --out $(OWN_BAD)/meta_read/ldpc_engine.v \
+	--instance 'u_lane.u_fifo.u_hold_sync.meta$$_DFF_P_' --pin D --to-net-of 'u_lane.u_fifo.u_ack_sync.meta$$_SDFF_PP0_' QN
+	python3 tests/mutants/netlist_mutant.py --netlist $(ENGINE_NETLIST) --out $(OWN_BAD)/second_stage_tied/ldpc_engine.v \
+	--instance 'u_lane.u_fifo.u_ack_sync.sync_out$$_SDFF_PP0_' --pin SE --to "1'b0"
+	python3 tests/mutants/netlist_mutant.py --netlist $(ENGINE_NETLIST) --out $(OWN_BAD)/word_reader_tied/ldpc_engine.v \
+	--instance 'u_loader.queue[0][0]$$_DFFE_PP_' --pin SE --to "1'b0"
 	sed 's/-period 1000/-period 700/' constraints/ldpc_engine_func.sdc > $(OWN_BAD)/ldpc_engine_func.sdc
 	cp constraints/ldpc_engine_crossings.sdc $(OWN_BAD)/
 	$(call expect_failure,scan_link_cut,has no driver,$(OWN_MAKE) check-scan-engine ENGINE_NETLIST=$(OWN_BAD)/link_cut/ldpc_engine.v OWN_ENGINE=$(OWN_BAD)/link_cut)
@@ -613,5 +634,8 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS)
 	$(call expect_failure,wide_channel,check engine_channel .* FAIL,$(OWN_MAKE) check-channels TOP_CHECK_DEF=$(OWN_BAD)/wide_channel.def OWN_TOP=$(OWN_BAD)/wide_channel)
 	$(call expect_failure,short_period,check setup_slack_func ss .* FAIL,$(OWN_MAKE) check-flat-timing-engine OWN_ENGINE=$(OWN_BAD)/short_period FLAT_SDC_ldpc_engine_func=$(OWN_BAD)/ldpc_engine_func.sdc)
 	$(call expect_failure,top_not_routed,^missing:,$(OWN_MAKE) check-flat-timing TOP=$(OWN_BAD)/no_top)
+	$(call expect_failure,sync_meta_read,FAIL unexpected reader D of u_lane.u_fifo.u_hold_sync.meta,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/meta_read/ldpc_engine.v)
+	$(call expect_failure,sync_second_stage_tied,has its SE tied to 1.b0,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/second_stage_tied/ldpc_engine.v)
+	$(call expect_failure,word_reader_tied,FAIL word reader D of u_loader.queue.0..0.* has its SE tied,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/word_reader_tied/ldpc_engine.v)
 	@if [ -f $(OWN_BAD)/accepted ]; then echo "bad inputs accepted: $$(cat $(OWN_BAD)/accepted)"; exit 1; fi
 	@echo "every bad input rejected"

@@ -47,6 +47,6 @@ set_max_delay 1000 -ignore_clock_latency -from $reset_inputs
 # Asynchronous resets: the synchronizer absorbs any arrival, so there is no hold relationship.
 set_false_path -hold -from $reset_inputs
 
-# SYNCHRONIZER FIRST STAGES
+# LANE TO CORE PATHS
 set engine_scope ""
-source [file join [file dirname [info script]] ldpc_engine_first_stages.sdc]
+source [file join [file dirname [info script]] ldpc_engine_shift_crossings.sdc]

@@ -35,7 +35,7 @@ for {set round 1} {$round <= 2 && [misses]} {incr round} {
     }
     unset_dont_use $hold_cells
     unset_case_analysis [get_ports scan_en]
-    repair_timing -hold -hold_margin 8
+    repair_timing -hold -hold_margin $hold_target
     set_case_analysis 0 [get_ports scan_en]
     set_dont_use $hold_cells
     detailed_placement

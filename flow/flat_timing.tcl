@@ -20,15 +20,18 @@ if {$mode eq "func" && [info exists ::env(BLOCK_INSTANCES)]} {
     }
 }
 
-# SYNCHRONIZER FIRST STAGES IN SHIFT
-# The engine's shift constraints leave out hold into its synchronizers' first stages; the same
-# exception is read inside each engine instance here.
+# LANE TO CORE PATHS IN SHIFT
+# The engine's shift constraints leave out hold into its synchronizers' first stages and from
+# its FIFO words into the loader's queue; the same exceptions are read inside each engine
+# instance here.
 if {$mode eq "shift" && [info exists ::env(BLOCK_INSTANCES)]} {
     foreach instance $::env(BLOCK_INSTANCES) {
         set engine_scope $instance/
-        source constraints/ldpc_engine_first_stages.sdc
-        if {![llength $first_stages]} { error "flat timing: no synchronizer first stages in $instance" }
-        puts "flat timing: $instance [llength $first_stages] synchronizer first stages without hold in shift"
+        source constraints/ldpc_engine_shift_crossings.sdc
+        foreach group {first_stages fifo_words word_readers} {
+            if {![llength [set $group]]} { error "flat timing: no $group in $instance" }
+        }
+        puts "flat timing: $instance [llength $first_stages] synchronizer first stages and [llength $word_readers] FIFO word readers without hold in shift"
     }
 }
 

@@ -13,7 +13,7 @@ for {set round 1} {$round <= 2 && [misses]} {incr round} {
     global_route -start_incremental
     if {[electrical_misses]} { repair_electrical }
     if {[sta::worst_slack -corner ss -max] < 0} { repair_setup }
-    repair_hold 8
+    repair_hold $hold_target
     detailed_placement
     global_route -end_incremental
     route_detail $reports/eco_drc_$round.rpt

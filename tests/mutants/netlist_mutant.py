@@ -30,7 +30,9 @@ def main():
     target.add_argument("--chain-middle", nargs=2, metavar=("CHAINS_JSON", "CHAIN"),
                         help="the flop in the middle of a traced chain")
     parser.add_argument("--pin", required=True)
-    parser.add_argument("--to", required=True, help="a net or constant, or =PIN for the instance's own PIN net")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--to", help="a net or constant, or =PIN for the instance's own PIN net")
+    source.add_argument("--to-net-of", nargs=2, metavar=("INSTANCE", "PIN"), help="the net on another instance's pin")
     args = parser.parse_args()
 
     name = args.instance
@@ -43,7 +45,10 @@ def main():
     start, end = instance_span(text, name)
     statement = text[start:end]
     new = args.to
-    if new.startswith("="):
+    if args.to_net_of:
+        other_start, other_end = instance_span(text, args.to_net_of[0])
+        new = pin_connection(text[other_start:other_end], args.to_net_of[1]).group(1)
+    elif new.startswith("="):
         new = pin_connection(statement, new[1:]).group(1)
     old = pin_connection(statement, args.pin)
     statement = statement[:old.start(1)] + new + statement[old.end(1):]
