@@ -14,6 +14,18 @@ extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef [file rootname $::env(OUT)].spef
 read_spef [file rootname $::env(OUT)].spef
 report_stage "routed"
+
+# ENGINE INSERTION
+# The mean clock arrival of the registers from the core_clk pin, at each corner, to which the
+# top balances its own registers.
+set channel [open [file rootname $::env(OUT)]_clock.tcl w]
+foreach corner {ss ff} {
+    set insertion [mean_clock_arrival core_clk $corner]
+    puts $channel [format "set engine_insertion(%s) %.1f" $corner $insertion]
+    puts [format "engine insertion at %s: %.1f ps" $corner $insertion]
+}
+close $channel
+
 foreach corner {ss ff} {
     puts "clock latency at $corner"
     report_clock_latency -corner $corner

@@ -35,9 +35,14 @@ read_parasitics
 proc top_register_reference {clock} {
     foreach other [all_clocks] { set_propagated_clock $other }
     set arrivals {}
+    set block_pins {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set name [get_full_name $pin]
-        if {[llength [lmap pattern $::block_patterns { if {[string match $pattern $name]} { set pattern } else continue }]]} continue
+        set block [lmap pattern $::block_patterns { if {[string match $pattern $name]} { set pattern } else continue }]
+        if {[llength $block]} {
+            dict lappend block_pins [lindex $block 0] $pin
+            continue
+        }
         if {[get_property [$pin instance] is_macro]} continue
         with_output_to_variable text [list report_arrival -digits 6 $pin]
         if {[regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
@@ -49,6 +54,21 @@ proc top_register_reference {clock} {
     set ranked [lsort -real -index 0 [lmap {name entry} $arrivals { list [expr {abs([lindex $entry 1] - $mean)}] $name }]]
     set reference [lindex $ranked 0 1]
     puts [format "flat reference %s: %s of %d top registers, mean %.1f ps" $clock $reference [dict size $arrivals] $mean]
+    # The engines' registers are reported beside it, to show the tree's balance across the hierarchy.
+    dict for {pattern pins} $block_pins {
+        set times {}
+        foreach pin $pins {
+            with_output_to_variable text [list report_arrival -digits 6 $pin]
+            if {[regexp "\\($clock \\^\\) r (\[-0-9.e\]+):(\[-0-9.e\]+)" $text -> early late]} {
+                lappend times [expr {($early + $late) / 2.0}]
+            }
+        }
+        if {[llength $times]} {
+            puts [format "flat engine registers %s %s: %d, mean %.1f ps, %+.1f ps from the reference mean" $clock \
+                [string trimright $pattern /*] [llength $times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] \
+                [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]]
+        }
+    }
     list -clock $clock -reference_pin [lindex [dict get $arrivals $reference] 0]
 }
 

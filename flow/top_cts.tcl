@@ -9,98 +9,15 @@ proc port_mux {port} {
     error "no clock mux behind $port"
 }
 
-proc output_net {inst} {
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal]} { return [$iterm getNet] }
-    }
-    error "[$inst getName] drives nothing"
-}
 
 proc centre_of {object} {
     set box [$object getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc dbu {microns} { ord::microns_to_dbu $microns }
-proc um {dbu} { ord::dbu_to_microns $dbu }
 
-proc placed_buffer {cell args} {
-    set buffer [insert_buffer -buffer_cell $cell {*}$args]
-    return [[ord::get_db_block] findInst [get_full_name $buffer]]
-}
 
-# Midpoint of the early and late arrival of a rising edge at a pin, in one corner.
-proc pin_arrival {pin corner} {
-    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
-    if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising core_clk arrival at $pin in $corner"
-    }
-    expr {($early + $late) / 2.0}
-}
-
-# The engine's own insertion from its view: the mean of its shortest and longest clock tree
-# paths, read off the table at the slew that reaches its clock pin.
-proc view_insertion {corner slew} {
-    set files [expr {$corner eq "ss" ? $::env(LAYOUT_LIBS) : $::env(FAST_LIBS)}]
-    set file [lsearch -inline -glob $files *ldpc_engine_*.lib]
-    set channel [open $file]
-    set text [read $channel]
-    close $channel
-    set start [string first {pin("core_clk")} $text]
-    set total 0.0
-    foreach type {min_clock_tree_path max_clock_tree_path} {
-        set at [string first "timing_type : $type" $text $start]
-        regexp -start $at {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
-        set pattern [string map [list NAME $template] {lu_table_template\(NAME\)\s*\{[^\}]*index_1\("([^"]+)"\)}]
-        regexp $pattern $text -> index
-        set index [split $index ,]
-        set values [split $values ,]
-        set value [lindex $values end]
-        for {set i 1} {$i < [llength $index]} {incr i} {
-            set x0 [lindex $index [expr {$i - 1}]]
-            set x1 [lindex $index $i]
-            if {$slew <= $x1} {
-                set y0 [lindex $values [expr {$i - 1}]]
-                set y1 [lindex $values $i]
-                set value [expr {$y0 + ($y1 - $y0) * (max($slew, $x0) - $x0) / ($x1 - $x0)}]
-                break
-            }
-        }
-        set total [expr {$total + $value}]
-    }
-    expr {$total / 2.0}
-}
-
-# Mean arrival at the registers of each engine, pin arrival plus the view's insertion.
-proc engine_arrivals {corner} {
-    set arrivals {}
-    for {set lane 0} {$lane < 4} {incr lane} {
-        set pin u_engine$lane/core_clk
-        set slew [get_property [get_pins $pin] slew_max_rise]
-        set at_pin [pin_arrival $pin $corner]
-        lappend arrivals [list $at_pin [expr {$at_pin + [view_insertion $corner $slew]}]]
-    }
-    return $arrivals
-}
-
-proc mean {values} { expr {[tcl::mathop::+ {*}$values] / double([llength $values])} }
-
-proc register_arrival {clock corner} {
-    set ::clock_tree_built 1
-    mean_clock_arrival $clock $corner
-}
-
-proc report_clock_figures {stage} {
-    foreach corner {ss ff} {
-        set engines [engine_arrivals $corner]
-        set core [register_arrival core_clk $corner]
-        set config [register_arrival cfg_clk $corner]
-        puts [format "%s %s core_clk: engine pins %s ps, engine registers %s ps, top registers %.1f ps" $stage $corner \
-            [join [lmap entry $engines {format %.1f [lindex $entry 0]}] /] \
-            [join [lmap entry $engines {format %.1f [lindex $entry 1]}] /] $core]
-        puts [format "%s %s cfg_clk registers %.1f ps, %+.1f ps from core_clk" $stage $corner $config [expr {$config - $core}]]
-    }
-}
+source flow/top_clock.tcl
 
 # CLOCK WIRES
 # Clock wires are estimated as M5, as in the engine.

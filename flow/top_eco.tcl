@@ -2,10 +2,83 @@ source flow/read_corners.tcl
 source flow/top_repair.tcl
 source flow/reroute.tcl
 
+source flow/top_clock.tcl
+
 # TIMING ON EXTRACTED WIRES
 extract
 report_stage "routed"
+report_clock_figures "routed"
 puts "top eco: [electrical_misses] pins over their slew or load limit"
+
+# BALANCE ON EXTRACTED WIRES
+# The trees' delay chains were sized on estimated wires, and on extracted ones the top's
+# registers can come out some tens of picoseconds early against the engines'. More buffers of
+# the chain's cell go in after the top's core_clk buffer, as many as lower the larger of the SS
+# and FF gaps, with each buffer's delay read off one of the chain at each corner. The cfg_clk
+# tree then follows the top's core_clk registers in the same way.
+proc chain_buffers {pattern} {
+    lmap inst [[ord::get_db_block] getInsts] { if {[regexp $pattern [$inst getName]]} { set inst } else continue }
+}
+
+proc balance_chain {driver sample name clock gaps_script} {
+    set gaps [uplevel #0 $gaps_script]
+    set steps {}
+    foreach corner {ss ff} {
+        set through [get_pins [$sample getName]/A]
+        set out [get_pins [$sample getName]/Y]
+        lappend steps [expr {[pin_arrival $out $corner $clock] - [pin_arrival $through $corner $clock]}]
+    }
+    set added 0
+    while {$added < 10} {
+        set now [tcl::mathfunc::max {*}[lmap gap $gaps step $steps { expr {abs($gap - $added * $step)} }]]
+        set next [tcl::mathfunc::max {*}[lmap gap $gaps step $steps { expr {abs($gap - ($added + 1) * $step)} }]]
+        if {$next >= $now} break
+        incr added
+    }
+    puts [format "top eco: %s %s ps late at SS/FF, %s ps a chain buffer, %d added" $name \
+        [join [lmap gap $gaps {format %.1f $gap}] /] [join [lmap step $steps {format %.1f $step}] /] $added]
+    if {!$added} { return 0 }
+    unset_dont_touch [get_cells [$driver getName]]
+    unset_dont_touch [get_nets [[output_net $driver] getName]]
+    lassign [$driver getLocation] x y
+    set balance {}
+    for {set count 0} {$count < $added} {incr count} {
+        lappend balance [placed_buffer [[$sample getMaster] getName] -net [[output_net $driver] getName] \
+            -location [list [um $x] [expr {[um $y] - 0.27 * ($count + 1)}]] \
+            -buffer_name ${name}_balance -net_name ${name}_balance]
+    }
+    set held [concat [list $driver] $balance]
+    set_dont_touch [get_cells [lmap buffer $held { $buffer getName }]]
+    set_dont_touch [get_nets [lmap buffer $held { [output_net $buffer] getName }]]
+    return $added
+}
+
+set core_root [chain_buffers {^core_clk_top\d+$}]
+set core_chain [chain_buffers {^core_clk_top_delay\d+$}]
+set config_chain [chain_buffers {^cfg_clk_top_delay\d+$}]
+if {[llength $core_root] != 1 || ![llength $core_chain] || ![llength $config_chain]} {
+    error "top eco: no core_clk_top buffer or delay chains"
+}
+global_route -start_incremental
+set added [balance_chain $core_root [lindex $core_chain 0] core_clk_top core_clk \
+    {lmap corner {ss ff} { expr {[mean [lmap entry [engine_arrivals $corner] {lindex $entry 1}]] - [register_arrival core_clk $corner]} }}]
+if {$added} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+# The cfg chain hangs from the cfg mux, whose output the first chain buffer drives the rest from.
+set config_mux [[[lindex $config_chain 0] findITerm A] getNet]
+set config_driver [[$config_mux getFirstOutput] getInst]
+incr added [balance_chain $config_driver [lindex $config_chain 0] cfg_clk_top cfg_clk \
+    {lmap corner {ss ff} { expr {[register_arrival core_clk $corner] - [register_arrival cfg_clk $corner]} }}]
+detailed_placement
+global_route -end_incremental
+if {$added} {
+    route_detail $reports/eco_drc_balance.rpt
+    extract
+    report_stage "balanced"
+    report_clock_figures "balanced"
+}
 
 # REPAIR ROUNDS
 # Only the cells that a repair adds or moves are placed and routed again.
