@@ -140,7 +140,7 @@ $(ENGINE)/eco.odb: $(ENGINE)/eco_shift.odb $(ENGINE_LAYOUT_SCRIPTS) flow/eco.tcl
 	$(ENGINE_CORNER_SETTINGS) CLOCK_TREE_BUILT=1 IN=$< OUT=$@ \
 	$(LAYOUT) flow/eco.tcl > $(ENGINE)/eco.log 2>&1 || (tail -20 $(ENGINE)/eco.log; exit 1)
 
-$(ENGINE)/final.def: $(ENGINE)/eco.odb $(ENGINE_LAYOUT_SCRIPTS) flow/finish.tcl flow/finish_checks.tcl flow/finish_report.tcl
+$(ENGINE)/final.def $(ENGINE)/final_clock.tcl &: $(ENGINE)/eco.odb $(ENGINE_LAYOUT_SCRIPTS) flow/finish.tcl flow/finish_checks.tcl flow/finish_report.tcl
 	$(ENGINE_CORNER_SETTINGS) CLOCK_TREE_BUILT=1 IN=$< OUT=$(ENGINE)/final.odb DEF=$@ NETLIST=$(ENGINE)/final.v \
 	$(LAYOUT) flow/finish.tcl > $(ENGINE)/finish.log 2>&1 || (tail -20 $(ENGINE)/finish.log; exit 1)
 
@@ -235,9 +235,11 @@ route-top: $(TOP)/final.def
 gds-top: $(TOP)/final.gds
 
 TOP_CORNER_SETTINGS = LEVEL=ldpc_top SDC=constraints/ldpc_top_func.sdc SHIFT_SDC=constraints/ldpc_top_shift.sdc \
+	ENGINE_CLOCK=$(ENGINE)/final_clock.tcl \
 	LAYOUT_LIBS="$(TOP_LIBS)" FAST_LIBS="$(FAST_LIBS) $(ENGINE_FINAL_VIEWS)/ldpc_engine_fast.lib" \
 	REPAIR_LIBS="$(REPAIR_LIBS)" REPAIR_LEFS="$(REPAIR_LEFS)"
 TOP_LAYOUT_SCRIPTS := flow/settings.tcl flow/read_corners.tcl flow/top_repair.tcl flow/reroute.tcl $(ENGINE_ROUTED_VIEWS) \
+	flow/top_clock.tcl $(ENGINE)/final_clock.tcl \
 	constraints/ldpc_top_func.sdc constraints/ldpc_top_shift.sdc
 
 $(TOP)/cts.odb $(TOP)/routed.odb $(TOP)/eco_shift.odb $(TOP)/eco.odb $(TOP)/final.def: private TOOL_THREADS = $(ROUTE_THREADS)
@@ -276,12 +278,12 @@ $(TOP)/final.gds: $(TOP)/final.def $(ENGINE)/final.gds flow/gds.py
 # The top's LEF and its Liberty at each corner, from the routed top with its extracted wires and
 # the engines' views of the same corner, one session a corner. With the GDS, netlists and SPEF of
 # both levels and the constraints of each mode, they are what chip integration takes.
-.PHONY: handoff
+.PHONY: handoff-views
 TOP_FINAL_VIEWS := $(TOP)/final_views
 TOP_ROUTED_VIEWS := $(addprefix $(TOP_FINAL_VIEWS)/,ldpc_top.lef ldpc_top_slow.lib ldpc_top_typical.lib ldpc_top_fast.lib)
 TOP_VIEW_SETTINGS = CLOCK_TREE=1 IN=$(TOP)/final.odb SPEF=$(TOP)/final.spef SDC=constraints/ldpc_top_func.sdc \
 	OUT_DIR=$(TOP_FINAL_VIEWS)
-handoff: $(ENGINE)/final.gds $(TOP)/final.gds $(ENGINE_ROUTED_VIEWS) $(TOP_ROUTED_VIEWS)
+handoff-views: $(ENGINE)/final.gds $(TOP)/final.gds $(ENGINE_ROUTED_VIEWS) $(TOP_ROUTED_VIEWS)
 	@ls -l $^ $(ENGINE)/final.v $(ENGINE)/final.spef $(TOP)/final.v $(TOP)/final.spef
 
 $(TOP_FINAL_VIEWS)/ldpc_top.lef $(TOP_FINAL_VIEWS)/ldpc_top_slow.lib &: $(TOP)/final.def flow/engine_abstract.tcl constraints/ldpc_top_func.sdc
@@ -299,27 +301,38 @@ $(TOP_FINAL_VIEWS)/ldpc_top_fast.lib: $(TOP)/final.def flow/engine_abstract.tcl 
 	CORNER=fast LAYOUT_LIBS="$(FAST_LIBS) $(ENGINE_FINAL_VIEWS)/ldpc_engine_fast.lib" \
 	$(TOP_VIEW_SETTINGS) $(LAYOUT) flow/engine_abstract.tcl > $(TOP_FINAL_VIEWS)/fast.log 2>&1 || (tail -20 $(TOP_FINAL_VIEWS)/fast.log; exit 1)
 
+include handoff.mk
+
 # EQUIVALENCE
 # The placed or routed engine and the routed top, each against its RTL.
 include tools/equivalence.mk
 
-# RELEASE
+# SIGN-OFF
 # Both levels from the RTL to GDS, each level's sign-off run, the routed netlists' equivalence,
-# the hand-off views and the own checks. Every step runs, and the target fails at the end if
-# any did.
-RELEASE_STEPS := "$(MAKE) gds-engine" \
-	"signoff run signoff/ldpc_engine.toml --out $(BUILD)/signoff/ldpc_engine" \
+# the hand-off and the own checks. Every step runs, its verdict lines go to a summary with the
+# time it took, and the target fails at the end if any step did. release is the same target.
+SIGNOFF_THREADS ?= 8
+SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
+SIGNOFF_STEPS := "$(MAKE) gds-engine engine-views" \
+	"signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ldpc_engine" \
 	"$(MAKE) gds-top handoff" \
-	"signoff run signoff/ldpc_top.toml --out $(BUILD)/signoff/ldpc_top" \
+	"signoff run signoff/ldpc_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ldpc_top" \
 	"$(MAKE) equivalence-engine EQUIVALENCE_STAGE=final" \
 	"$(MAKE) equivalence-top" \
 	"$(MAKE) own-checks" \
 	"$(MAKE) own-checks-bad-inputs"
-.PHONY: release
-release:
-	@failed=0; for step in $(RELEASE_STEPS); do \
-		echo "== $$step"; $$step || { failed=$$((failed + 1)); echo "FAILED: $$step"; }; \
-	done; echo "release: $$failed steps failed"; [ $$failed -eq 0 ]
+.PHONY: signoff release
+signoff:
+	@mkdir -p $(BUILD)/signoff && echo "make signoff at commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with changes')" > $(SIGNOFF_SUMMARY)
+	@failed=0; for step in $(SIGNOFF_STEPS); do \
+		start=$$(date +%s); echo "== $$step"; \
+		$$step > $(BUILD)/signoff/step.log 2>&1; status=$$?; cat $(BUILD)/signoff/step.log; \
+		[ $$status -eq 0 ] || failed=$$((failed + 1)); \
+		{ echo "== $$step: $$([ $$status -eq 0 ] && echo passed || echo FAILED), $$(( $$(date +%s) - start )) s"; \
+		grep -E '^(SIGNOFF |PASS |FAIL |[0-9]+ passed|rejected |ACCEPTED |every bad input|eqcheck exit|handoff sdc|views |masters |gds )' $(BUILD)/signoff/step.log; } >> $(SIGNOFF_SUMMARY); \
+	done; echo "make signoff: $$failed steps failed" | tee -a $(SIGNOFF_SUMMARY); [ $$failed -eq 0 ]
+
+release: signoff
 
 # SIGN-OFF BEFORE ROUTING
 early: $(ENGINE)/placed.def $(TOP)/synth.v
@@ -576,7 +589,7 @@ clock-lane-report: check-clocks-engine check-clocks-top
 
 # ALL OWN CHECKS
 OWN_STEPS := check-scan-engine check-reset-engine check-sync-stages-engine check-clocks-engine check-flat-timing-engine \
-	check-scan-top check-reset-top check-sync-stages-top check-channels check-clocks-top check-flat-timing
+	check-scan-top check-reset-top check-sync-stages-top check-channels check-clocks-top check-flat-timing check-views
 
 own-checks:
 	@mkdir -p $(OWN)
@@ -633,7 +646,19 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS)
 	$(call expect_failure,no_spef,core_clk_insertion at ss missing,$(OWN_MAKE) check-clocks-engine ENGINE_CHECK_SPEF=$(OWN_BAD)/none.spef OWN_ENGINE=$(OWN_BAD)/no_spef)
 	$(call expect_failure,wide_channel,check engine_channel .* FAIL,$(OWN_MAKE) check-channels TOP_CHECK_DEF=$(OWN_BAD)/wide_channel.def OWN_TOP=$(OWN_BAD)/wide_channel)
 	$(call expect_failure,short_period,check setup_slack_func ss .* FAIL,$(OWN_MAKE) check-flat-timing-engine OWN_ENGINE=$(OWN_BAD)/short_period FLAT_SDC_ldpc_engine_func=$(OWN_BAD)/ldpc_engine_func.sdc)
+	@mkdir -p $(OWN_BAD)/views
+	python3 tests/mutants/view_mutant.py --liberty $(ENGINE_FINAL_VIEWS)/ldpc_engine_slow.lib --out $(OWN_BAD)/views/ldpc_engine_slow.lib --swap-direction ctl_arm
+	python3 tests/mutants/view_mutant.py --lef $(TOP_FINAL_VIEWS)/ldpc_top.lef --out $(OWN_BAD)/views/ldpc_top.lef --mirror s_axil_awvalid
+	python3 tests/mutants/view_mutant.py --liberty $(TOP_FINAL_VIEWS)/ldpc_top_typical.lib --out $(OWN_BAD)/views/ldpc_top_typical.lib --narrow m_axis_tkeep
+	$(or $(PYTHON_EXE),python3) flow/gds.py --def $(TOP)/final.def --out $(OWN_BAD)/views/ldpc_top.gds --tech-lef $(TECH_LEF) \
+	--lefs $(CELL_LEFS) $(REPAIR_LEFS) $(TOP_LEFS) --gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_*_220121a.gds \
+	--layer-map $(PLATFORM_DIR)/KLayout/asap7.lyt --allow-empty 'fakeregfile_.*|fakeram7_.*|ldpc_engine' > $(OWN_BAD)/views/gds.log
 	$(call expect_failure,top_not_routed,^missing:,$(OWN_MAKE) check-flat-timing TOP=$(OWN_BAD)/no_top)
+	$(call expect_failure,view_direction,ctl_arm: direction [a-z]+ in final.def,$(VIEW_CHECK_ENGINE) --liberty $(OWN_BAD)/views/ldpc_engine_slow.lib $(ENGINE_FINAL_VIEWS)/ldpc_engine_typical.lib $(ENGINE_FINAL_VIEWS)/ldpc_engine_fast.lib)
+	$(call expect_failure,view_side,s_axil_awvalid: side [a-z]+ in final.def,$(VIEW_CHECK_TOP) --lef $(OWN_BAD)/views/ldpc_top.lef --liberty $(addprefix $(TOP_FINAL_VIEWS)/ldpc_top_,slow.lib typical.lib fast.lib))
+	$(call expect_failure,view_narrow_bus,m_axis_tkeep: bits .[0-9]+:0. in final.def,$(VIEW_CHECK_TOP) --lef $(TOP_FINAL_VIEWS)/ldpc_top.lef --liberty $(TOP_FINAL_VIEWS)/ldpc_top_slow.lib $(OWN_BAD)/views/ldpc_top_typical.lib $(TOP_FINAL_VIEWS)/ldpc_top_fast.lib)
+	$(call expect_failure,view_no_slvt,no Liberty ldpc_engine: slow: [A-Za-z0-9]+_ASAP7_75t_SL ,python3 flow/check_views.py masters --level ldpc_engine --netlist $(ENGINE)/final.v --corner slow $(SS_LIBS) $(MACRO_LIBS))
+	$(call expect_failure,view_unmerged_gds,ldpc_engine: no layout merged,$(or $(PYTHON_EXE),python3) flow/check_views.py gds --level ldpc_top --gds $(OWN_BAD)/views/ldpc_top.gds --def $(TOP)/final.def --netlist $(TOP)/final.v --block ldpc_engine)
 	$(call expect_failure,sync_meta_read,FAIL unexpected reader D of u_lane.u_fifo.u_hold_sync.meta,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/meta_read/ldpc_engine.v)
 	$(call expect_failure,sync_second_stage_tied,has its SE tied to 1.b0,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/second_stage_tied/ldpc_engine.v)
 	$(call expect_failure,word_reader_tied,FAIL word reader D of u_loader.queue.0..0.* has its SE tied,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/word_reader_tied/ldpc_engine.v)
