@@ -329,7 +329,7 @@ signoff:
 		$$step > $(BUILD)/signoff/step.log 2>&1; status=$$?; cat $(BUILD)/signoff/step.log; \
 		[ $$status -eq 0 ] || failed=$$((failed + 1)); \
 		{ echo "== $$step: $$([ $$status -eq 0 ] && echo passed || echo FAILED), $$(( $$(date +%s) - start )) s"; \
-		grep -E '^(SIGNOFF |PASS |FAIL |[0-9]+ passed|rejected |ACCEPTED |every bad input|eqcheck exit|handoff sdc|views |masters |gds )' $(BUILD)/signoff/step.log; } >> $(SIGNOFF_SUMMARY); \
+		grep -E '^(SIGNOFF |PASS |FAIL |[0-9]+ passed|rejected |ACCEPTED |every bad input|handoff sdc|views |masters |gds )' $(BUILD)/signoff/step.log; } >> $(SIGNOFF_SUMMARY); \
 	done; echo "make signoff: $$failed steps failed" | tee -a $(SIGNOFF_SUMMARY); [ $$failed -eq 0 ]
 
 release: signoff
