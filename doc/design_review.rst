@@ -6,7 +6,7 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through it and
 reported the faults they could show. A second review of the top's behaviour
 followed and settled six further cases. One more finding came up when the RTL
-was written. Every finding is below with its failing case, its severity, the
+was written, and four more in the review of the change of the clock roots. Every finding is below with its failing case, its severity, the
 fix now in the specification, and the test or run that is to cover it.
 
 Engine bench runs are prefixed ``engine``, top bench runs ``top``.
@@ -224,6 +224,75 @@ Found in the RTL
        when the fill plus this and the last cycle's ``dec_ready`` is at most
        3, which lets an engine send one beat every cycle.
      - top ``finish_together``
+
+Change review: clock roots
+==========================
+
+After the first full pass the top's sign-off found the engines' ``core_clk``
+pins without a clock in shift, because each engine selected ``scan_clk`` with
+its own muxes. The scan clock is now selected at the top's clock roots
+(specification, Clocking). The change was reviewed against the requirements
+and the design as built, with cases worked from the run records of the first
+pass and nothing run for the review. It gave four findings, and a remark that
+the change alone does not make the top's sign-off time the scan paths through
+the engines. That remark is answered by writing the engine's view with
+``scan_en`` free and the scan ports' arcs kept, and by the flat check in shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 14
+     - Nothing bounds the skew between an engine's two clock pins in shift.
+       ``core_clk`` reaches the pin through the top's mux and trunk, and
+       ``lane_clk`` through its lane mux beside the pins, much earlier. The
+       engine's own shift run times both pins at the same instant, so flat
+       the lane-to-core paths into the synchronizer first stages lose their
+       hold by some tens of picoseconds at FF.
+     - high
+     - A first stage is out of every chain and its only reader is a scan
+       flop that takes SI in shift, so its hold is removed in shift in the
+       engine's shift constraints and in the flat check. The same holds for
+       the FIFO words into the loader's queue. A structural check proves both
+       rules on the routed netlist, and three bad netlists are rejected. The
+       fallback of delaying ``scan_clk`` into the lane muxes was not needed.
+     - ``make check-sync-stages-engine``, ``make check-flat-timing`` in
+       shift at SS and FF
+   * - 15
+     - The flat output-port hold miss moves into shift. Once ``scan_clk``
+       runs through the same trunk as ``core_clk``, the flat shift reference
+       takes in the engines' registers as the functional one does, so
+       ``m_axis_*`` and ``s_axil_*`` lose hold at FF in shift.
+     - medium
+     - The port reference is the mean arrival at the top's own registers in
+       both modes (specification, Port reference), the flat check counts from
+       it, and the top's delay chain balances the top's and the engines'
+       registers over SS and FF. The list of misses was rebuilt from a new
+       flat run.
+     - ``make check-flat-timing`` in both modes at SS and FF
+   * - 16
+     - The engine's ``test_mode`` pin has no reader once the muxes leave, so
+       its case analysis matches no path and the structure check flags an
+       unread input.
+     - low
+     - ``test_mode`` left the engine's ports, both engine constraint files
+       and the inserted-port entry.
+     - engine sign-off checks ``design``, ``structure`` and ``exceptions``
+   * - 17
+     - The top's floorplan has no legal site for a lane mux beside the lane
+       pins. The south margin is a fence for the lane buffers only, and the
+       pin placement stops on a ``lane_clk`` pin that a port does not drive
+       alone.
+     - low
+     - Each lane mux takes the place of the lane clock's buffer in the fence,
+       on the line from the port to the engine pin, and the pin placement and
+       the floorplan check look through the mux.
+     - ``make check-top-floorplan``, ``make check-clocks-top``
 
 Smaller points
 ==============

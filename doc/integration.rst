@@ -2,13 +2,13 @@
 Integration notes
 =================
 
-Headford-LDPC is one hard block (``ldpc_top``) of 461.160 x 230.310 um in its
-current floorplan, with four decoder engines inside. It takes the demapper's
-LLRs on four source-synchronous lanes, gives the PSDU to the MAC on a 64-bit
-AXI4-Stream, is configured over AXI4-Lite, and drives ``rx_abort`` to the
-demapper and ``sleep_req`` to the power control. These notes cover what the
-SoC has to provide around it. The ports and their behaviour are in the
-interface document.
+Headford-LDPC is one hard block (``ldpc_top``) of 461.160 x 230.310 um with
+four decoder engines inside. It takes the demapper's LLRs on four
+source-synchronous lanes, gives the PSDU to the MAC on a 64-bit AXI4-Stream, is
+configured over AXI4-Lite, and drives ``rx_abort`` to the demapper and
+``sleep_req`` to the power control. These notes cover what the SoC has to
+provide around it. The ports and their behaviour are in the interface
+description. Figures name the run that gave them (records in ``runs/``).
 
 Clocks
 ======
@@ -17,51 +17,95 @@ Clocks
    :header-rows: 1
 
    * - clock
-     - frequency
+     - pin
+     - period
      - relationship
    * - ``core_clk``
-     - 1.0 GHz
+     - north edge, middle
+     - 1.000 ns
      - from the SoC PLL, the main clock
    * - ``cfg_clk``
-     - 500 MHz
+     - west edge
+     - 2.000 ns
      - ``core_clk`` divided by 2 in the SoC clock controller, in phase
    * - ``lane_clk0`` to ``lane_clk3``
-     - 480 MHz
+     - south edge, under engine K
+     - 2.083 ns
      - forwarded with each lane, asynchronous to ``core_clk`` and to each
        other
    * - ``scan_clk``
-     - 100 MHz
+     - east edge
+     - 10.0 ns
      - shift mode only
 
 ``cfg_clk`` is constrained as a clock generated at its own port, divided by 2
 from the ``core_clk`` port. Data passes between the two domains over
 single-cycle paths, so the block's sign-off assumes that their edges arrive
-together at the two pins. Any skew that the SoC adds between the pins has to
-be closed in the SoC's flat timing of those paths.
+together at the two pins. Any skew that the SoC adds between the pins must be
+closed in the SoC's timing of those paths.
 
 ``core_clk`` must keep running while ``sleep_req`` is high, because the NAV
-count runs on it. The block has no clock gates yet, so its idle logic stays
-clocked.
+count runs on it. A lane clock must run continuously while its lane reset is
+high, and may stop while the lane reset is low.
 
-A lane clock must run continuously while its lane reset is high. It may stop
-while the lane reset is low.
+Insertion and port reference
+----------------------------
 
-Clock insertion
----------------
+The insertion below is the latest arrival at any register or macro, from the
+pin, on the routed layout read flat (``make check-clocks-top`` and
+``make check-flat-timing``, clock and lane report).
 
-The block was built to a ``core_clk`` insertion of at most 550 ps from the top
-pin to any register or macro, the figure the demapper and the MAC were built
-to. The targets inside are 180 ps of trunk from the pin to each engine and
-300 ps inside an engine. Skew is at most 80 ps within an engine and 100 ps
-across the block.
+.. list-table::
+   :header-rows: 1
 
-The ``core_clk`` port budgets (400 ps on the AXI4-Stream, 500 ps on
-``rx_abort`` and ``sleep_req``) are measured from the mean arrival of
-``core_clk`` at the block's port registers, not from an ideal edge at the pin.
-The SoC's clock tree must deliver the MAC's and the demapper's registers at
-about the same insertion for these budgets to hold.
+   * - clock
+     - insertion at SS
+     - insertion at FF
+     - mean at the top's registers, SS and FF
+     - limit
+   * - ``core_clk``
+     - 431.9 ps
+     - 274.2 ps
+     - 381.2 ps, 220.2 ps
+     - 550 ps
+   * - ``cfg_clk``
+     -
+     -
+     - 376.8 ps, 234.9 ps
+     -
+   * - ``lane_clkK``
+     - 141.0 ps
+     - 80.3 ps
+     -
+     - 350 ps
+   * - ``scan_clk`` (shift)
+     -
+     -
+     - 677.0 ps, 364.8 ps
+     -
 
-Lane clock insertion is at most 350 ps, with a target of 150 ps.
+Every port budget counts from the mean clock arrival at the top's own
+registers, in both modes, and not from an ideal edge at the pin. Every
+functional port is registered in the top, so these are the registers that the
+SoC's logic meets. The SoC builds the MAC's and the demapper's trees to about
+the same insertion, and the budgets then hold. The engines' registers arrive
+within +4 to +11 ps (SS) and +23 to +28 ps (FF) of that mean. Skew is at most
+29.0 ps inside an engine and 47.1 ps across the block (limits 80 ps and
+100 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+   * - ``m_axis_*``
+     - 400 ps input and output delay on ``core_clk``
+   * - ``rx_abort``, ``sleep_req``
+     - 500 ps output delay on ``core_clk``
+   * - ``s_axil_*``
+     - 900 ps input and output delay on ``cfg_clk``
+   * - every input and output in shift
+     - applied 2 ns after the ``scan_clk`` edge, strobed 2 ns before the next
 
 Resets
 ======
@@ -73,20 +117,27 @@ synchronizer inside each level, so the SoC needs no synchronizer of its own.
    :header-rows: 1
 
    * - reset
-     - domain
      - shared with
+     - what it alone does
    * - ``rst_core_n``
-     - ``core_clk``, both levels
      - the MAC, as ARESETn of the AXI4-Stream
+     - every ``core_clk`` register at both levels returns to idle. Codewords
+       in flight are lost, TVALID, ``rx_abort`` and ``sleep_req`` are low, and
+       the lane FIFOs are emptied on both sides. The configuration registers
+       keep their values.
    * - ``rst_cfg_n``
-     - ``cfg_clk``
      - the AXI4-Lite master, as its ARESETn
-   * - ``rst_lane0_n`` to ``rst_lane3_n``
-     - lane K
+     - the AXI4-Lite slave and the configuration registers return to their
+       reset values. The current PPDU decodes with the configuration taken at
+       arm.
+   * - ``rst_laneK_n``
      - the demapper's lane K
+     - lane K's capture and FIFO write side reset, and the read side is
+       emptied. During an armed PPDU the stream closes with TLAST and the
+       error flag. Between PPDUs it has no other effect.
 
-Each reset may be asserted and released alone, and the specification gives
-the effect of each. At power-up we suggest this order:
+No port accepts a transfer while the logic behind it is in reset. At power-up
+we suggest this order:
 
 #. Assert every reset and start ``core_clk``, ``cfg_clk`` and the lane
    clocks.
@@ -100,56 +151,80 @@ A synchronizer needs clock edges to release, so each clock must run for at
 least three of its cycles after its reset rises. On a lane, the demapper
 sends its first marker on the sixth edge of the lane clock (rising or
 falling) after the lane reset rises, or later, and sends no marker in the
-first 30 ns after ``rst_core_n`` rises. From the release of one lane reset to
-the assertion of the next there are at least 4 lane clock cycles.
+first 30 ns after ``rst_core_n`` rises.
 
 Lane timing
 ===========
 
 Each lane is source-synchronous and DDR, with the clock forwarded beside its
-data and center-aligned to it. Every data and marker bit is valid from 320 ps
-before to 320 ps after each edge of the lane clock at the block's pins, in a
-unit interval of 1,042 ps. The SoC must route each lane's clock, data and
+data and center-aligned to it. Every data and marker bit must be valid from
+320 ps before to 320 ps after each edge of the lane clock at the block's pins,
+in a unit interval of 1,042 ps. The SoC routes each lane's clock, data and
 marker as a matched group so that this window holds at the pins.
 
-Inside the block the lane clock and data pass through the same buffer cell
-with matched wires to the engine, and the capture flops sit within about 15 um
-of the engine's lane pins. Per lane, the clock arrival spreads by at most
-25 ps and the pin-to-flop data delay by at most 40 ps.
+Inside the block each data and marker bit passes one buffer and the lane
+clock passes its lane's clock mux, all on the line from the pin to the
+engine, with wires matched within 0.04 um. The table gives the worst capture
+slack of the four lanes against that window (clock and lane report).
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - setup, rising / falling edge
+     - hold, rising / falling edge
+     - clock arrival spread
+     - pin-to-flop data spread
+   * - SS
+     - 292.6 ps / 288.2 ps
+     - 249.3 ps / 222.2 ps
+     - 8.4 ps
+     - 3.0 ps
+   * - FF
+     - 300.0 ps / 293.7 ps
+     - 264.1 ps / 258.6 ps
+     - 0.7 ps
+     - 2.8 ps
 
 The first marker of a PPDU must reach the lane pins in the ``core_clk`` cycle
 after the one in which BVALID of the ARM write rises, or later. Markers of the
-previous PPDU must reach the pins at least 10 ns before that cycle, or the new
-PPDU may take them. Within a PPDU consecutive markers on one lane are at least
-2,500 ns apart.
+previous PPDU must reach the pins at least 10 ns before that cycle. Within a
+PPDU consecutive markers on one lane are at least 2,500 ns apart.
 
 Pins
 ====
+
+Signal pins are on M5 on the north and south edges and on M4 on the west and
+east edges, from the routed DEF.
 
 .. list-table::
    :header-rows: 1
 
    * - edge
-     - interface
+     - layer
+     - pins
+     - span (um from the south-west corner)
      - ports
    * - south
-     - lane K, under engine K (0 to 3)
+     - M5
+     - 52
+     - 43.4 to 390.3, in four groups under the engines
      - ``lane_clkK``, ``laneK_data[9:0]``, ``laneK_mark``, ``rst_laneK_n``
    * - north
-     - MAC stream
-     - ``m_axis_tdata[63:0]``, ``m_axis_tkeep[7:0]``, ``m_axis_tuser[1:0]``,
-       ``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``
-   * - north
-     - demapper and power control
-     - ``rx_abort``, ``sleep_req``
-   * - north
-     - clock and reset
-     - ``core_clk`` (at the middle of the edge), ``rst_core_n``
+     - M5
+     - 81
+     - 151.5 to 309.6, at least 1.968 apart
+     - ``core_clk`` (at the middle), ``rst_core_n``, ``m_axis_*``,
+       ``rx_abort``, ``sleep_req``
    * - west
-     - AXI4-Lite
-     - ``cfg_clk``, ``rst_cfg_n``, ``s_axil_*`` (32-bit data, 12-bit address)
+     - M4
+     - 108
+     - 180.3 to 229.5, at least 0.432 apart
+     - ``cfg_clk``, ``rst_cfg_n``, ``s_axil_*``
    * - east
-     - test
+     - M4
+     - 43
+     - 180.7 to 229.2, at least 1.152 apart
      - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[19:0]``,
        ``scan_out[19:0]``
 
@@ -159,19 +234,32 @@ the SoC must not route signals over it.
 Power
 =====
 
-The block uses M8 and M9 for power only, as a mesh over the whole die. It
-expects a bump every 50 um for each rail, VDD and VSS offset by 25 um, each
-with a 16 um pad, and it connects to them through the M9 straps under the
-pads. The static drop inside the block is within 3% of the supply for each
-rail, 0.7% inside an engine and 2.3% at the top, with the points of the M9
-straps under the pads as the sources. The drop outside the block is the
-SoC's.
+The supply pins are ``VDD`` and ``VSS``, as straps on M9 over the whole die.
+The block expects a bump every 50 um for each rail, VDD and VSS offset by
+25 um in x and y, each with a 16 um pad, with a VDD bump at the south-west
+corner of an array centred on the die. The drop analysis takes the points of
+the M9 straps under each pad as its sources.
 
-The macros are counted at 1.5 mW for each ``fakeregfile_128x64``, 2 mW for
-each ``fakeram7_64x256`` and 1 mW for the ``fakeram7_256x32``. Their views are
-typical only, so the power and the timing that rest on them are estimates.
+.. list-table::
+   :header-rows: 1
 
-Scan
+   * - level
+     - power
+     - static drop, VDD / VSS
+     - limit
+   * - each engine (engine sign-off run)
+     - 95.0 mW
+     - 0.26% / 0.27%
+     - 0.7%
+   * - top, engines counted at their instances (top sign-off run)
+     - 402.9 mW (typical, workload run)
+     - 1.57% / 1.65%, at engine 3
+     - 2.3%
+
+The two levels' drops add, and the specification allows 3% in all. The drop
+outside the block is the SoC's.
+
+Test
 ====
 
 .. list-table::
@@ -188,30 +276,70 @@ Scan
    * - ``shift``
      - 1
      - 1
-     - ``scan_clk`` at every register, through a clock mux at each clock root
+     - ``scan_clk`` at every register, through a mux at each of the top's
+       six clock roots
 
-The block has 20 chains: ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's,
-and bits 4K+7 to 4K+4 are engine K's. Reset synchronizers and the first stage
-of each data synchronizer are not in the chains. A lockup latch sits where a
-chain passes from a lane clock domain to ``core_clk``. Capture is not a
-signed-off mode, so the SoC's test flow must time capture itself.
+The block has 20 chains. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's
+(719, 719, 719 and 718 flops), and bits 4K+7 to 4K+4 are engine K's (2,056
+flops each). The top's chains 0 to 2 invert from ``scan_in`` to ``scan_out``.
+Reset synchronizers and the first stage of each data synchronizer are not in
+the chains. A lockup latch sits where a chain passes from a lane clock
+domain to ``core_clk``. The tester applies every input 2 ns after the
+``scan_clk`` edge and strobes every output 2 ns before the next one, with the
+functional inputs held still. Capture is not a signed-off mode, so the SoC's
+test flow must time capture itself.
 
-Deliverables
-============
+Views
+=====
 
-The hand-off views are built for both levels by two planned make targets.
+``make handoff`` builds the hand-off into ``build/handoff`` with a manifest
+that names each file, its corner or mode, its checksum and the commit.
 
 .. list-table::
    :header-rows: 1
 
-   * - target
-     - builds
-   * - ``make gds``
-     - GDS of the engine and of the top, with the engine placed in the top
-   * - ``make views``
-     - LEF, Liberty, the netlist, SPEF and the SDC of each level
+   * - view
+     - how it is made
+   * - GDS of the top
+     - the routed top streamed out with the engine's GDS merged at its four
+       instances
+   * - LEF of the top and the engine
+     - abstracts of the routed layouts, with the pins and blockages of each
+   * - Liberty at slow, typical and fast
+     - a timing model of each routed level, written in one session per corner
+       from the functional constraints without the ports' driving cell, so
+       that no arc counts it. The engine's view keeps ``scan_en`` free and the
+       scan ports' arcs, so one view serves both modes.
+   * - netlists
+     - the routed netlist with the scan chains, and the synthesized netlist
+       before scan insertion, of each level
+   * - SPEF
+     - one extraction of each routed level; the kit has one set of RC rules,
+       so it serves all three corners
+   * - SDC of ``func`` and ``shift``
+     - the top's constraints read on the routed top and written back by the
+       timer with the reference registers resolved, so that they read
+       without the sign-off's helper. They time every port the same on the
+       hand-off's netlist as on the layout.
 
-The SDC is given by mode (``func`` and ``shift``). The Liberty file is a
-timing model of the routed top. The
-``fakeregfile_128x64`` macros have no GDS, so the GDS leaves them as black
-boxes to be filled from the SoC's memory library.
+Our own check compares each view with its layout before the manifest is
+written: pin names, directions and bus widths of the LEF, every Liberty and
+both netlists against the DEF, the LEF pins' layers and sides, every master of
+the netlist in each corner's libraries, and the engines merged in the GDS.
+
+The ``fakeregfile_128x64``, ``fakeram7_64x256`` and ``fakeram7_256x32``
+macros have no layout, so the GDS leaves them as black boxes to be filled
+from the SoC's memory library.
+
+Estimates
+=========
+
+The kit's macro views are typical only. Every figure that rests on them is an
+estimate:
+
+- timing of every path into and out of a macro, which the constraints derate
+  by 10% on cells and checks in place of the missing corners,
+- power and static drop, where each macro is counted at 1.5 mW
+  (``fakeregfile_128x64``), 2 mW (``fakeram7_64x256``) or 1 mW
+  (``fakeram7_256x32``),
+- the engines' clock insertion into the macros' clock pins.

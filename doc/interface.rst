@@ -175,7 +175,8 @@ Top ports
      - in
      - 1
      -
-     - selects ``scan_clk`` at every clock root, 1 in shift mode
+     - selects ``scan_clk`` at the top's six clock roots (``core_clk``,
+       ``cfg_clk`` and each lane clock), 1 in shift mode
    * - ``scan_in``
      - in
      - 20
@@ -207,7 +208,7 @@ synchronizers.
      - in
      - 1
      -
-     - forwarded lane clock, 480 MHz, both edges used
+     - forwarded lane clock, 480 MHz, both edges used (``scan_clk`` in shift)
    * - ``rst_lane_n``
      - in
      - 1
@@ -227,7 +228,7 @@ synchronizers.
      - in
      - 1
      -
-     - 1.0 GHz
+     - 1.0 GHz (``scan_clk`` in shift)
    * - ``rst_core_n``
      - in
      - 1
@@ -285,7 +286,7 @@ synchronizers.
      - 1
      - ``core_clk``
      - permission to send two cycles later
-   * - ``scan_clk``, ``scan_en``, ``test_mode``
+   * - ``scan_en``
      - in
      - 1
      -
@@ -293,13 +294,17 @@ synchronizers.
    * - ``scan_in``
      - in
      - 4
-     - ``scan_clk``
+     - ``core_clk`` or ``lane_clk`` in shift
      - chain inputs
    * - ``scan_out``
      - out
      - 4
-     - ``scan_clk``
+     - ``core_clk`` or ``lane_clk`` in shift
      - chain outputs (tied 0 in the RTL, stitched in the layout flow)
+
+The engine has no scan clock pin and no ``test_mode`` pin. The top selects
+``scan_clk`` at its clock roots, so in shift both of the engine's clock pins
+carry ``scan_clk``.
 
 The code index is ``ctl_code = size·4 + rate``, with size 0, 1 and 2 for n =
 648, 1296 and 1944 (Z = 27, 54 and 81) and rate 0 to 3 for 1/2, 2/3, 3/4 and
@@ -499,6 +504,13 @@ which BVALID rises, and the slave completes at most one write every two
 ``cfg_clk`` cycles. A register read takes its value in the cycle of its AR
 handshake. The latency of a response is not fixed, and the master waits for
 the handshake.
+
+A configuration write never meets an ARM in one cycle, because the slave
+performs one write at a time. The core side copies the configuration in the
+``core_clk`` cycle after the ARM's level reaches it, so a PPDU decodes with
+every write whose BVALID rose before the ARM's. A write whose BVALID rises
+after the ARM's, even in the very next write slot, changes only the register
+and is taken at the next ARM.
 
 - Addresses are bytes, and bits 1:0 are ignored.
 - ``wstrb`` is honoured for each byte.

@@ -129,6 +129,13 @@ The RTL is frozen at commit f1d77b1, on which both levels were taken to GDS
 and through the sign-off command. A later RTL change needs a reason from a
 report, a review finding or a failing test, and the change's commit names it.
 
+One change was made after the freeze, at commit 8eba39d. The top's sign-off
+reported "constrained clock/shift: 4 register clock pins have no clock:
+u_engine0/core_clk to u_engine3/core_clk", because each engine selected
+``scan_clk`` with its own muxes, and a hardened block is timed through one view
+in every mode. The scan clock is now selected at the top's clock roots (see
+Clocking and the change review in the design review).
+
 Engine
 ======
 
@@ -858,8 +865,31 @@ continuously while its lane reset is high.
 
 There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
 ``shift`` both are 1, and a clock mux (``ldpc_clock_mux``) at each clock root
-of each level selects ``scan_clk`` for every register. Capture is not a
+of the top selects ``scan_clk`` for every register. Capture is not a
 signed-off mode.
+
+The top has six muxes. The ``core_clk`` mux stands beside the ``core_clk`` pin
+and feeds the top's own registers and the four engines' ``core_clk`` pins. The
+``cfg_clk`` mux stands beside it. Each lane has a mux at the south edge, on the
+line from ``lane_clkK`` to engine K's ``lane_clk`` pin, in place of the lane
+buffer that the data bits pass. The engine has no scan clock pin, no
+``test_mode`` pin and no mux, so its clock pins carry the mode's clock and its
+timing view has the same clock pins in both modes. The engine's own shift
+constraints define ``scan_clk`` on ``core_clk`` and ``lane_clk``.
+
+Port reference
+--------------
+
+The port budgets of ``core_clk`` and ``cfg_clk``, and of ``scan_clk`` in
+shift, count from the mean clock arrival at the top's own registers. Those are
+the registers at the ports: every functional port of the top is registered in
+the top, and the engines' registers face no top port except the scan chains'
+ends. The SoC therefore takes the top's registers as switching at that mean.
+The top's constraints find the register nearest the mean at every corner
+(``at_mean_arrival``), the top's sign-off counts from the same registers with
+the engines as blocks, and our flat check restricts the mean to the same
+registers. The top's tree is balanced so that the engines' registers arrive
+within a few picoseconds of this mean at SS and FF (Clock trees).
 
 Floorplan
 =========
@@ -995,10 +1025,18 @@ Clock trees
 The ``core_clk`` pin is at the middle of the north edge. A trunk on M7, with
 its buffers placed by script, splits once at about a quarter of the die width
 from each side and again at each engine's clock pin, in the middle of the
-engine's north edge. Inside an engine a trunk runs to its centre, where the
-tree begins. The SRAM clock pins join the register tree rather than a separate
-macro tree. The top's own registers hang from the trunk, delayed to match the
-engines.
+engine's north edge. The trunk starts after the ``core_clk`` mux, so the
+engines take ``scan_clk`` through it in shift. Inside an engine three
+buffers, beside the pin, halfway and at the centre, carry the clock to the
+engine's centre, where the tree begins. The lane tree starts at a buffer
+beside the ``lane_clk`` pin. The SRAM clock pins join the register tree rather than a
+separate macro tree. The top's own registers hang from a buffer of their own
+beside the root buffer, behind a chain of buffers that delays them to the
+engines' mean register arrival. A buffer scales less from FF to SS than the
+engine's tree with its wires, so no chain length balances both corners, and
+the chain takes the length that leaves the smaller of the two gaps' larger
+magnitude. The ``cfg_clk`` tree is delayed to the ``core_clk`` registers in
+the same way.
 
 .. list-table::
    :header-rows: 1
@@ -1104,21 +1142,33 @@ the top's mesh between the bumps.
 Shift-mode timing
 -----------------
 
-In shift each engine's registers take ``scan_clk`` through the engine's own
-clock mux, from its ``scan_clk`` pin. The engine's timing views are written in
-the functional mode, in which its registers hang from ``core_clk``, so the
-top's shift timing through those views leaves the engines' registers without a
-clock. We time shift across the hierarchy with our own flat check instead
-(``make check-flat-timing``), which reads both levels' netlists and
-parasitics. Two simplifications apply there:
+In shift both of an engine's clock pins carry ``scan_clk``, but they are not
+balanced: ``core_clk`` comes through the top's mux and trunk, and
+``lane_clk`` from its lane mux beside the lane pins. The engine's own shift
+constraints time both pins at the same instant, and at the top the lane pins
+take ``scan_clk`` some hundreds of picoseconds before the core pins. Two
+groups of lane-to-core paths carry values that are never used in shift, and
+their hold is removed in shift at the engine and in our flat check:
 
-- Hold at the D pins of scan flops is left out in shift. With ``scan_en`` at
-  1 the scan flop's next state is SI alone (the kit's Liberty gives QN the
-  next state (!D * !SE) + (!D * !SI) + (SE * !SI)), but the Liberty's hold
-  check on D has no condition, and capture is not a signed-off mode. Each
-  level's own flow and sign-off keep the check.
-- Each engine's lane crossing exceptions are read again inside its instance,
-  with its own lane clock.
+- the first stage of each data synchronizer, which is out of every chain and
+  whose only reader is a scan flop's D pin, taking SI in shift;
+- the lane FIFO's words into the loader's queue registers, scan flops whose D
+  is unused in shift.
+
+A structural check of the routed netlist (``make check-sync-stages-engine``)
+reads the two groups from the shift constraints and proves both rules. Chains
+that pass from the ``lane_clk`` flops to the ``core_clk`` flops do so through
+a lockup latch, which holds the bit for half a ``scan_clk`` period.
+
+The engine's timing view is written with ``scan_en`` free and the scan ports'
+arcs kept, so the top times ``scan_in``, ``scan_out`` and ``scan_en`` at the
+engine's pins in both modes. Shift across the hierarchy is also timed by our
+flat check (``make check-flat-timing``), which reads both levels' netlists
+and parasitics, counts the ports from the reference above, and leaves out hold
+at the D pins of scan flops in shift. With ``scan_en`` at 1 the scan flop's
+next state is SI alone (the kit's Liberty gives QN the next state (!D * !SE) +
+(!D * !SI) + (SE * !SI)), but the Liberty's hold check on D has no condition.
+Each level's own shift constraints keep that check.
 
 Scan
 ====
@@ -1139,8 +1189,8 @@ chains and the top has 4, 20 in all.
      - ``scan_in[4K+7:4K+4]``, ``scan_out[4K+7:4K+4]``
 
 A lockup latch sits where a chain passes from the ``lane_clk`` domain to
-``core_clk``, because the two trees differ in insertion while both carry
-``scan_clk``. Clock gates, of which the RTL has none yet, are ICGs with
+``core_clk``, because the two clock pins are not balanced in shift while both
+carry ``scan_clk``. Clock gates, of which the RTL has none yet, are ICGs with
 ``scan_en`` on their test enable.
 Flops are swapped after the floorplan and stitched by location after global
 placement. In the RTL the engine's ``scan_out`` is tied to 0. Our own script
@@ -1167,6 +1217,7 @@ lane ports, so that the lane domain's own paths stay timed.
 Ports and crossings
 -------------------
 
+- Every budget counts from the port reference above.
 - AXI4-Stream: 400 ps input and output delay on ``core_clk``.
 - ``rx_abort`` and ``sleep_req``: 500 ps output delay on ``core_clk``.
 - AXI4-Lite: 900 ps input and output delay on ``cfg_clk``.
