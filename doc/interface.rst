@@ -855,7 +855,9 @@ Resets during a transfer
    * - ``rst_core_n`` while a lane carries a codeword
      - The lane FIFO resets as a whole and the codeword is lost. After the
        release the write side restarts once the reset handshake between the
-       two sides is done, about 15 ns later (calculated, not measured).
+       two sides is done, at most about 15 ns later (calculated from the
+       synchronizer stages; a simulation of the RTL at the top bench's lane
+       phases gave 6.9 to 8.6 ns).
        Markers before that are lost. A source sends no marker in the first
        30 ns.
    * - ``rst_core_n`` of an engine while it outputs a record

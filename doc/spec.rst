@@ -794,8 +794,10 @@ in its enable, so that registers behind it are reset too.
        write side as well, and the read side leaves reset only after the write
        side has acknowledged through a synchronizer. ``dec_valid`` is 0 from
        the first rising edge of ``core_clk`` after ``rst_core_n`` falls. After
-       the release the write side restarts about 15 ns later (calculated from
-       the synchronizer stages at the nominal clocks, not measured), and
+       the release the write side restarts at most about 15 ns later
+       (calculated from the synchronizer stages at the nominal clocks; a
+       simulation of the RTL at the top bench's lane phases gave 6.9 to
+       8.6 ns), and
        markers before that are lost.
      - Every ``core_clk`` register returns to idle. TVALID, ``rx_abort`` and
        ``sleep_req`` are low and the NAV count stops. ``rst_core_n`` is the

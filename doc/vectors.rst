@@ -326,6 +326,11 @@ the engines correct in one or two iterations.
      - 8
      - another station, but codeword 0 does not converge (full-confidence
        information bits, random parity signs): no abort, flagged beats
+   * - ``search_other``
+     - 8
+     - the first delimiter fails its CRC and every MPDU goes to another
+       station, Address 1 at octets 8 to 13 included; the search finds the
+       second delimiter: no abort
    * - ``overrun``
      - 16
      - codeword 1 fails at six iterations and holds its bank while codeword 5

@@ -189,17 +189,24 @@ after its idle edges.
        ``rx_abort`` and falling at the NAV end (12 us after the ARM, within
        12 cycles), STATUS after the NAV end and the first record. Prints
        ``FIGURE abort_cycles`` from the edge carrying the last LLR of the
-       codeword holding PSDU octet 13 to the rise of ``rx_abort``.
+       codeword holding PSDU octet 13 to the rise of ``rx_abort``. Then set
+       ``abort_other`` again, with the lanes stopped at the abort and set
+       ``basic`` armed as soon as the closing beat is taken. STATUS must read
+       0x6 (ABORTED and SLEEP) between the two, and the new PPDU must come
+       out bit for bit.
      - abort budget, case B
    * - ``addresses``
      - Sets ``basic`` (own address), ``short_psdu``, ``abort_group``,
-       ``duration_bit15`` and ``nav_past`` in turn: no abort for the first
-       three, abort without sleep for the last two. ``short_psdu`` is one
+       ``search_other``, ``duration_bit15`` and ``nav_past`` in turn: no
+       abort for the first four, abort without sleep for the last two. ``short_psdu`` is one
        codeword of code 0 with a 5-octet PSDU (a delimiter to another station
        and one octet of its MPDU), so PSDU_LEN is below 14 and the 56 data
        bits end inside the first beat. ``abort_group`` is the only top set in
-       code 10.
-     - finding 7, shortening
+       code 10. In ``search_other`` the first delimiter fails its CRC, every
+       MPDU goes to another station, and the search finds the second
+       delimiter, so PSDU octets 8 to 13 hold a foreign Address 1 that must
+       not lead to an abort.
+     - finding 7, shortening, case A
    * - ``resets``
      - ``rst_core_n`` alone in mid-packet with a beat waiting on TREADY
        (TVALID must fall at the first edge of the reset), a STATUS read that
@@ -213,7 +220,17 @@ after its idle edges.
        ACTIVE clear, and CW_OK, CW_FAILED and CW_DROPPED unchanged from the
        error end until 4,000 cycles after the lanes have gone idle, while
        the other engines finish their codewords. After each reset the next
-       PPDU bit for bit. The stream
+       PPDU bit for bit. Then ``rst_core_n`` alone with the lanes idle and
+       the configuration written before it. The ARM goes out in the first
+       ``cfg_clk`` cycle that the slave judges out of the reset and must
+       answer OKAY. On every lane a marker comes on the last edge before the
+       lane FIFO's write side can restart, as the synchronizer stages of the
+       reset handshake give it, followed by 40 edges of the codeword and then
+       the whole codeword. The release is placed so that this edge lies after
+       the cycle of ``ctl_arm`` on every lane. Each early marker must be lost
+       and the PPDU must come out bit for bit, because an early marker taken
+       truncates its codeword. These are the only markers that the bench
+       sends sooner than 20 ns after the ARM response. The stream
        sink drops its packet in a core reset and the AXI4-Lite master drops
        its transfer in a configuration reset, as AXI defines.
      - findings 4, 5 and 8, case D
@@ -263,11 +280,15 @@ after its idle edges.
        are low, and the idle lanes take an extra edge at each change.
      - finding 3, finding R1, clock roots
    * - ``rearm``
-     - Set ``basic``: an ARM while the packet is open, once with TREADY high
+     - Set ``basic`` with CODE written in the write slot just before the ARM
+       and again (code 0, one iteration) in the slot just after it, each
+       write presented as soon as the slave has taken the one before. The
+       PPDU must decode with the first value and CODE must then read the
+       second. Then set ``basic``: an ARM while the packet is open, once with TREADY high
        and once with TREADY low at the ARM. The old packet closes with TLAST
        and ``tuser[1]``, STATUS shows ERROR_END and ACTIVE, and the new
        PPDU, sent at once, must match the file from its first beat.
-     - case C
+     - case C, configuration copy at ARM
    * - ``sleep_hold``
      - Set ``abort_other`` with TREADY low from the ARM through the abort and
        2,000 cycles of sleep. The closing beat must wait, stay unchanged, be
@@ -301,7 +322,10 @@ and 5 for the top). The top runs changed for the mutant check (``addresses``,
 ``resets``, ``lane_marker``, ``fail_first`` and ``finish_together``) passed
 in Verilator in the bench group of the sign-off command, and all twelve top
 runs passed again in the four-state simulator at seeds 1 and 5 after the
-change.
+change. Of the runs changed later (``abort``, ``addresses``, ``resets`` and
+``rearm``), all twelve top runs passed in the last bench group of the sign-off
+command, and these four passed in the four-state simulator at seeds 1 and 5.
+The other eight were not run again in the four-state simulator.
 
 .. list-table::
    :header-rows: 1
@@ -329,10 +353,11 @@ flagged, so the engines keep up at six iterations with one 1944-bit codeword
 on every lane every lane period.
 
 In Verilator the engine runs take about 1.9 s together, none more than
-0.5 s. In the last bench group of the sign-off command the top runs took
-about 28 s together: ``crc_resync`` 17.1 s for the 1,296 codewords of
-``marker_gap``, ``resets`` 2.6 s, ``fail_first`` 1.3 s, ``lane_marker``
-1.2 s, ``workload`` 1.1 s and each of the others under 1 s.
+0.5 s. In the last bench group of the sign-off command, on the RTL with the
+clock roots at the top, the top runs took 30.9 s together: ``crc_resync``
+18.1 s for the 1,296 codewords of ``marker_gap``, ``resets`` 3.1 s,
+``fail_first`` 1.5 s, ``addresses`` 1.4 s, ``lane_marker`` 1.3 s,
+``workload`` 1.2 s, ``abort`` 1.0 s and each of the others under 1 s.
 
 Each checker was seen to fail once on a bad input: a flipped bit in an
 expected beat of each level, a wrong iteration count and a wrong fail flag in
@@ -344,7 +369,13 @@ behavioural stand-in of the engine with faults put in (no overrun record, no
 truncation record, no flush at the arm, an early ``dec_last``, a lost marker
 after a lane reset) made the matching run fail. The checks added to the top
 runs for the mutant check were each seen to fail on the mutant they were
-written for (listed under the mutant check).
+written for (listed under the mutant check). The later checks failed on
+copies of the RTL as follows: ``search_other`` on an abort rule without the
+delimiter check (``rx_abort`` rose, and the packet closed on its second
+beat), the early markers in ``resets`` on a lane FIFO that leaves the core
+reset in its release phase in every engine (the codewords came out as
+filler), and the configuration copy in ``rearm`` on a sequencer that copies
+the code in every cycle (beat 4 on).
 
 The lane window assertion fired in both simulators on a copy of the lane
 driver that changes data and marker on the lane edge ("changed 0.000 ns
@@ -407,6 +438,19 @@ equivalent and was replaced) and 16 of 20 in the control draw. The control
 bar is met. The whole-level bar of 26 is not, and we found no port-visible
 effect for the seven survivors left (see known weaknesses).
 
+We then added the runs of the later checks (early markers after a core
+reset, configuration around the ARM, an ARM right after an abort, and
+``search_other``). The mutant group of the sign-off command, run on the RTL
+with the clock roots at the top and the same draw, gave 23 of 30 in the
+whole-level draw (one proved equivalent) and 17 of 20 in the control draw.
+Mutant 105 is now caught by ``resets``. The whole-level survivors are
+unchanged (3, 7, 10, 11, 16, 20 and 21), and so are the control survivors
+90, 92 and 99. Several mutants that a run used to fail on now end as hung in
+``overrun_trunc``, because a stalled run reaches the check's time limit
+before the bench's watchdog at 1 ms. They still count as caught. The
+coverage group on the same RTL and bench gave 93.5% of lines (1,558 of
+1,666) and 93.5% of branches (643 of 688).
+
 .. list-table::
    :header-rows: 1
 
@@ -431,6 +475,10 @@ effect for the seven survivors left (see known weaknesses).
      - sequencer, accepting raised again after a lane reset
      - ``lane_marker`` and ``resets``: the codeword counters move after the
        error end
+   * - 105
+     - engine 1, lane FIFO leaving the core reset in its release phase
+     - ``resets``: the write side restarts one lane clock cycle early, and
+       the early marker on lane 1 truncates codeword 1
 
 Limits
 ======
@@ -442,9 +490,14 @@ Limits
   interface document leaves open (the third to fifth rising edge) is not
   sent, and neither is a marker within 10 ns of ``ctl_arm``.
 - The abort in the cycle a codeword finishes is not aimed at.
-- No run sends a PPDU whose first delimiter fails its CRC and whose search
-  then finds a delimiter addressed to another station, so the rule that such
-  a PPDU must not abort is not shown by a test.
+- The early markers after the core reset in ``resets`` are aimed with the
+  synchronizer stages of the lane FIFO's reset handshake. The specification
+  bounds the restart at about 15 ns after the release, and a probe
+  simulation of the RTL at the bench's lane phases saw the write sides
+  restart 6.9 to 8.6 ns after it. The check needs a lane edge between the
+  cycle of ``ctl_arm`` and that restart, which the bench finds by placing the
+  release, and it fails the run when no release within 100 ``cfg_clk``
+  cycles gives one.
 - In ``overrun_trunc`` the records of the truncated PPDU are not compared,
   because the filler changes how the delimiters in it parse.
 - The top bench sees the engines' iteration counts only through the
@@ -474,7 +527,8 @@ engine run, and every run passed.
 
 The top survivors below survived every top run in the last mutant group.
 Their reasons were worked out from the RTL, and for mutant 3 from the
-schedule model, and not proved.
+schedule model, and not proved. We looked at each again for the last change
+and found no stimulus at the pins that shows it.
 
 - A posterior read enable stuck at 1 (top mutant 10) only reads words that
   no output uses. The decoder and the output unit take the read data in the
@@ -485,7 +539,11 @@ schedule model, and not proved.
   3 (top mutant 3). Word 50 exists only in the codes of 1944 bits, and in
   the read schedule of each of them no read of word 50 finds its write-back
   still pending, so the bit never holds a read back. Set ``abort_group``
-  (code 10) and the sets in code 11 did not catch it.
+  (code 10) and the sets in code 11 did not catch it. A probe simulation of
+  the engine runs ``codes``, ``fail`` and ``no_early`` (all twelve codes)
+  counted the cycles in which a read waits on its pending bit: 35 words
+  waited, and word 50 never did. The stalls follow from the schedule alone,
+  so no LLRs can change this.
 - The last-beat flag of a beat that the codeword's last chunk fills exactly
   (top mutant 7). That needs an information length that is a multiple of 64
   bits, and no code has one (324 to 1,620 bits, 4 to 56 bits over).
@@ -499,17 +557,32 @@ schedule model, and not proved.
 - ``ctl_abort`` stuck at 0 (top mutant 90) leaves the engines and the drain
   running after an abort. The parser has stopped at the abort word and the
   collect discards engine beats once the PPDU is over, and the next ARM
-  flushes both.
+  flushes both. The codeword counters stop with ``accepting``, which the
+  abort clears without ``ctl_abort``, and STATUS does not depend on it. We
+  added an ARM right after the abort, with codewords of the aborted PPDU
+  still in the engines, to ``abort``. A copy of the RTL with this mutant
+  passed ``abort`` and ``sleep_hold``, because the ARM flushes the engines
+  either way. The difference is only in power.
 - The maximum iterations copied in every cycle but the arm (top mutant 99)
-  reach the engines only with ``ctl_arm``, and CODE cannot change between
-  the copy and that cycle.
+  reach the engines only with ``ctl_arm``. The mutant takes the value of
+  the ``core_clk`` cycle before the ARM's level arrives instead of the
+  cycle after. That differs only if CODE changes at the same ``cfg_clk``
+  edge as the ARM level rises, and the slave performs one write at a time,
+  so it never does (interface document, AXI4-Lite). ``rearm`` now writes
+  CODE in the write slots just before and just after the ARM. A copy of the
+  RTL with this mutant passed it, as did ``resets`` and ``workload``.
 - The sign register of one edge position in processor 16 of engine 3,
   written in cycles without an edge as well (top mutant 92). In such a cycle
   the position is that of the edge waiting at the head of the edge queue,
   which writes the register again when it issues, before the record of the
-  sub-layer is written. Set ``marginal`` did not catch it.
-- The lane FIFO of engine 1 leaving core reset in the release phase (top
-  mutant 105). The read side then starts without waiting for the write
-  side's acknowledgement, so the write side restarts some nanoseconds
-  earlier. The core reset also disarms the engine, and no marker is taken
-  before the next ``ctl_arm``, which comes long after the FIFO has settled.
+  sub-layer is written. Set ``marginal`` did not catch it. Instead of a new
+  marginal set we checked the reason with a probe simulation. It kept a copy
+  of the sign registers written as the mutant writes them and compared it
+  with the real ones at every record write, in all 27 processors. In the top
+  runs ``fail_first``, ``workload``, ``addresses`` and ``crc_resync``
+  (engine 3) and the engine runs ``codes``, ``fail``, ``late_flip`` and
+  ``truncation`` (all twelve codes), the writes without an edge changed a
+  register thousands of times, but no record ever differed. The positions
+  follow from the schedule and not from the LLRs, so no codeword set can
+  reach this mutant.
+

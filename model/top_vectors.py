@@ -200,6 +200,16 @@ def set_short_psdu():
     return prepare("short_psdu", config, psdu, rng, seed=0x3C)
 
 
+# The first delimiter fails its CRC, so the search takes over, and every MPDU is addressed
+# to another station, Address 1 at PSDU octets 8 to 13 included. The search finds the
+# second delimiter, and the PPDU must not abort.
+def set_search_other():
+    rng = np.random.default_rng(115)
+    frames = mpdus_to(OTHER, [400, 500, 350], 4, rng)
+    psdu, _ = filled_ampdu(frames, 11, 8, corrupt={0})
+    return prepare("search_other", make_config(11, 8, psdu, ppdu_time=8), psdu, rng, seed=0x48)
+
+
 def set_fail_first():
     vectors = set_abort("fail_first", OTHER, 4, 8, 107, 0x55)
     ppdu.break_codeword(vectors.frame, 0, np.random.default_rng(1070))
@@ -301,6 +311,7 @@ SETS = {
     "nav_past": set_nav_past,
     "short_psdu": set_short_psdu,
     "fail_first": set_fail_first,
+    "search_other": set_search_other,
     "overrun": set_overrun,
     "crc_resync": set_crc_resync,
     "long_ampdu": set_long_ampdu,
