@@ -334,6 +334,26 @@ signoff:
 
 release: signoff
 
+# ECO
+# A change after release is a patch in eco/ (RTL, tests, or the ECO stage of the layout flow),
+# with its own sign-off configuration eco/LEVEL.toml that includes the same limits and freezes
+# the released layout with a [frozen] table. The patch is applied to a copy of this checkout
+# that starts from this checkout's built layouts, so that make redoes only the stages whose
+# inputs the patch changes, and the copy is signed off with the ECO's configurations.
+ECO_TREE := $(BUILD)/eco/tree
+.PHONY: eco
+eco:
+	@ls eco/*.patch > /dev/null 2>&1 || { echo "eco: no patch in eco/"; exit 1; }
+	@ls eco/*.toml > /dev/null 2>&1 || { echo "eco: no sign-off configuration in eco/"; exit 1; }
+	rm -rf $(ECO_TREE) && git clone -q $(CURDIR) $(ECO_TREE) && mkdir -p $(ECO_TREE)/build
+	find $(ECO_TREE) -type f -not -path '$(ECO_TREE)/.git/*' -exec touch -d 2000-01-01 {} +
+	cp -rp $(ENGINE) $(TOP) $(ECO_TREE)/build/
+	for patch in eco/*.patch; do git -C $(ECO_TREE) apply --verbose $(CURDIR)/$$patch || exit 1; done
+	git -C $(ECO_TREE) -c user.name=eco -c user.email=eco@localhost commit -q -a -m "ECO patches of $$(git rev-parse --short HEAD)"
+	$(MAKE) -C $(ECO_TREE) gds-engine engine-views gds-top handoff
+	for config in eco/*.toml; do (cd $(ECO_TREE) && signoff run $$config -j $(SIGNOFF_THREADS) \
+	--out build/signoff/$$(basename $$config .toml)) || exit 1; done
+
 # SIGN-OFF BEFORE ROUTING
 early: $(ENGINE)/placed.def $(TOP)/synth.v
 	signoff run signoff/ldpc_engine.toml --early $(ENGINE)/placed.def
