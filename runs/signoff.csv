@@ -1,30 +1,30 @@
 name,figure,value
 ldpc_engine,bench_decode_cycles,2048
-ldpc_engine,cell_area_um2,5595.38
+ldpc_engine,cell_area_um2,5615.08
 ldpc_engine,core_area_um2,17980.9
 ldpc_engine,die_area_um2,18281.6
-ldpc_engine,excepted_endpoints,194
+ldpc_engine,excepted_endpoints,248
 ldpc_engine,exceptions,24
-ldpc_engine,hold_slack_ns,0.006638
+ldpc_engine,hold_slack_ns,0.006539
 ldpc_engine,max_delays_ns,1
 ldpc_engine,period_ns,1
-ldpc_engine,power_mw,95.0082
-ldpc_engine,setup_slack_ns,0.071596
-ldpc_engine,synth_cells,32964
+ldpc_engine,power_mw,95.0116
+ldpc_engine,setup_slack_ns,0.124138
+ldpc_engine,synth_cells,32648
 ldpc_engine,timed_endpoints,36070
-ldpc_engine,wire_length_um,272327
+ldpc_engine,wire_length_um,271986
 ldpc_top,bench_abort_cycles,626
 ldpc_top,bench_coded_mbps,3109
-ldpc_top,cell_area_um2,1953.62
+ldpc_top,cell_area_um2,1962.76
 ldpc_top,core_area_um2,105464
 ldpc_top,die_area_um2,106210
 ldpc_top,excepted_endpoints,212
 ldpc_top,exceptions,16
-ldpc_top,hold_slack_ns,0.003309
+ldpc_top,hold_slack_ns,0.009799
 ldpc_top,max_delays_ns,1
 ldpc_top,period_ns,1
-ldpc_top,power_mw,402.923
-ldpc_top,setup_slack_ns,0.116045
-ldpc_top,synth_cells,10412
-ldpc_top,timed_endpoints,12324
-ldpc_top,wire_length_um,122755
+ldpc_top,power_mw,402.942
+ldpc_top,setup_slack_ns,0.133687
+ldpc_top,synth_cells,10404
+ldpc_top,timed_endpoints,12444
+ldpc_top,wire_length_um,126358
