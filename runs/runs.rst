@@ -161,3 +161,23 @@ where a cell says "(flow)"; DRC counts the router's markers and the sign-off dec
      - 0
      - 10,412 / 1,954
      - top_signoff.rst
+   * - engine sign-off run, clock roots
+     - ldpc_engine
+     - GDS, SIGNOFF PASS
+     - +124.1
+     - 0
+     - +6.5 at FF
+     - none
+     - 0
+     - 32,648 / 5,615
+     - clock_roots.rst
+   * - top sign-off run, clock roots
+     - ldpc_top
+     - GDS, SIGNOFF OPEN (mutants pending)
+     - +133.7
+     - 0
+     - +9.8 at FF
+     - none
+     - 0
+     - 10,404 / 1,963
+     - clock_roots.rst
