@@ -1,0 +1,94 @@
+Release 1.0
+===========
+
+Release 1.0 is built from commit 56dce53. A fresh clone of that commit ran ``make signoff``
+once, on 8 sign-off jobs, in 39 min 42 s: both levels from the RTL to GDS, each level's whole
+sign-off run, the routed netlists' equivalence with the RTL, the hand-off with its checks, and
+the own checks with their bad inputs. Every step passed. The engine is SIGNOFF PASS. The top is
+SIGNOFF OPEN on one pending row, the all-modules mutant bar of its bench (23 of 30 caught, 26
+needed), so **the design is not signed off**. The layouts of the clone and of the working build
+are the same files (equal SHA-256 of both levels' DEF and GDS). The lock check had nothing to
+compare in the clone, which has no locked limits beside it; it passes in the release runs below.
+
+The summary that ``make signoff`` wrote (``build/signoff/summary.txt``), less the sign-off
+command's per-check lines::
+
+    make signoff at commit 56dce53
+    == make gds-engine engine-views: passed, 100 s
+    == signoff run signoff/ldpc_engine.toml -j 8 --out build/signoff/ldpc_engine: passed, 501 s
+    SIGNOFF PASS ldpc_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+    == make gds-top handoff: passed, 110 s
+    handoff sdc func: 370 delays with a reference pin, 284 ports at 3 corners time the same on the handed-off netlist, PASS
+    handoff sdc shift: 408 delays with a reference pin, 284 ports at 3 corners time the same on the handed-off netlist, PASS
+    views ldpc_top: 286 pins compared, PASS
+    masters ldpc_top: 213 masters of 13858 instances at slow typical fast, PASS
+    views ldpc_engine: 109 pins compared, PASS
+    masters ldpc_engine: 239 masters of 39284 instances at slow typical fast, PASS
+    gds ldpc_top: 4 blocks merged, PASS
+    == signoff run signoff/ldpc_top.toml -j 8 --out build/signoff/ldpc_top: passed, 1523 s
+    SIGNOFF OPEN ldpc_top (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, antenna, rebuilt, faults
+    == make equivalence-engine EQUIVALENCE_STAGE=final: passed, 12 s
+    == make equivalence-top: passed, 5 s
+    == make own-checks: passed, 71 s
+    PASS check-scan-engine
+    PASS check-reset-engine
+    PASS check-sync-stages-engine
+    PASS check-clocks-engine
+    PASS check-flat-timing-engine
+    PASS check-scan-top
+    PASS check-reset-top
+    PASS check-sync-stages-top
+    PASS check-channels
+    PASS check-clocks-top
+    PASS check-flat-timing
+    PASS check-views
+    12 passed, 0 failed
+    == make own-checks-bad-inputs: passed, 60 s
+    rejected scan_link_cut: FAIL chain 1: ldpc_engine: 1'b0 has no driver, tracing scan_out[1] back
+    rejected scan_enable_off: FATAL: tests/netlist/scan_shift_tb.sv:142: scan shift: FAIL, 98 errors in 392 bits checked
+    rejected reset_removed: ERROR: tests/netlist/reset_tb.sv:103: reset: dec_valid is x at 2.0 ns
+    rejected slow_lane_leaf:   over the limit: lane_clock_spread at ss: 98.22 against <= 25.0
+    rejected all_slvt:   over the limit: slvt_share at routed: 74.88 against <= 35.0
+    rejected no_spef:   core_clk_insertion at ss missing
+    rejected wide_channel: check engine_channel placed 13.37 <= 12.0 FAIL
+    rejected short_period: check setup_slack_func ss -185.51 >= 0.0 FAIL
+    rejected top_not_routed: missing: build/ownchecks/bad_inputs/no_top/final.v build/ownchecks/bad_inputs/no_top/final.spef
+    rejected view_direction: mismatch ldpc_engine: ctl_arm: direction input in final.def, output in ldpc_engine_slow.lib
+    rejected view_side: mismatch ldpc_top: s_axil_awvalid: side west in final.def, east in ldpc_top.lef
+    rejected view_narrow_bus: mismatch ldpc_top: m_axis_tkeep: bits [7:0] in final.def, [6:0] in ldpc_top_typical.lib
+    rejected view_no_slvt: no Liberty ldpc_engine: slow: A2O1A1Ixp33_ASAP7_75t_SL (2 instances)
+    rejected view_unmerged_gds: mismatch ldpc_top: ldpc_engine: no layout merged into ldpc_top.gds
+    rejected sync_meta_read: u_lane.u_fifo.u_ack_sync.meta$_SDFF_PP0_: FAIL unexpected reader D of u_lane.u_fifo.u_hold_sync.meta$_DFF_P_ (DFFHQNx1_ASAP7_75t_L) is not a scan flop
+    rejected sync_second_stage_tied: u_lane.u_fifo.u_ack_sync.meta$_SDFF_PP0_: FAIL unexpected reader D of u_lane.u_fifo.u_ack_sync.sync_out$_SDFF_PP0_ (SDFHx1_ASAP7_75t_L) has its SE tied to 1'b0
+    rejected word_reader_tied: FAIL word reader D of u_loader.queue[0][0]$_DFFE_PP_ (SDFHx1_ASAP7_75t_L) has its SE tied to 1'b0
+    every bad input rejected
+    make signoff: 0 steps failed
+
+Release runs
+------------
+
+Each level was then run once more with ``--release``, which admits no open row, on the same
+layouts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - what was not passed
+   * - ldpc_engine
+     - SIGNOFF PASS, 29 checks passed (lock included)
+     - nothing
+   * - ldpc_top
+     - SIGNOFF FAIL, 29 checks passed (lock included)
+     - mutants: the whole-level draw, 23 of 30 against 26; with --release the pending row does not count
+
+Open at release
+---------------
+
+- ``ldpc_top:mutants:all``: 23 of 30 caught in the whole-level draw, against 26. Three rounds of
+  better tests did not close it; the survivors and their reasons are in the verification
+  document. The control draw passes at 17 of 20.
+
+Not checked in this release: capture mode (not a signed-off mode), and the power and timing
+figures that rest on the macros' typical-only views, which are estimates.
