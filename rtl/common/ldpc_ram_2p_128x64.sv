@@ -1,6 +1,8 @@
-// Two-port 128 x 64 register file, one read and one write port on one clock.
+// Two-port 128 x 64 register file, one read and one write port on one clock, each port's clock gated by its access.
 module ldpc_ram_2p_128x64 (
   input  logic        clk,
+  input  logic        clock_on,  // reset or flush: both port clocks run
+  input  logic        scan_en,
   input  logic        rd_en,
   input  logic [6:0]  rd_addr,
   output logic [63:0] rd_data,   // one cycle after rd_en, held until the next read
@@ -9,9 +11,27 @@ module ldpc_ram_2p_128x64 (
   input  logic [63:0] wr_data
 );
 
+  // PORT CLOCKS
+  logic read_clk;
+  logic write_clk;
+
+  ldpc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rd_en || clock_on),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  ldpc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (wr_en || clock_on),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
   fakeregfile_128x64 u_macro (
-    .rclk      (clk),
-    .wclk      (clk),
+    .rclk      (read_clk),
+    .wclk      (write_clk),
     .ren_in    (rd_en),
     .wen_in    (wr_en),
     .raddr_in  (rd_addr),

@@ -1,6 +1,8 @@
-// Single-port 256 x 32 RAM without a write mask.
+// Single-port 256 x 32 RAM without a write mask, its clock gated by its access.
 module ldpc_ram_sp_256x32 (
   input  logic        clk,
+  input  logic        clock_on,  // reset or flush: the clock runs
+  input  logic        scan_en,
   input  logic        ce,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -8,8 +10,18 @@ module ldpc_ram_sp_256x32 (
   output logic [31:0] rdata      // one cycle after a read, held until the next read
 );
 
+  // PORT CLOCK
+  logic ram_clk;
+
+  ldpc_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (ce || clock_on),
+    .test_enable (scan_en),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram7_256x32 u_macro (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

@@ -3,11 +3,13 @@ module ldpc_check_node
   import ldpc_pkg::*;
 (
   input  logic                 clk,
+  input  logic                 record_clk,        // gated: a record is loaded
+  input  logic                 signs_clk,         // gated: edge signs are loaded
+  input  logic                 update_clk,        // gated: an edge updates the running minimum
+  input  logic                 final_clk,         // gated: the last edge of a sub-layer
 
   // stored record and edge signs, raw from the record store (c2)
   input  logic [27:0]          stored,
-  input  logic                 load_record,
-  input  logic                 load_signs,
 
   // previous check message (c3)
   input  logic [4:0]           old_index,
@@ -22,7 +24,6 @@ module ldpc_check_node
   input  logic                 update_valid,
   input  logic [4:0]           update_index,
   input  logic [23:0]          update_select,     // one-hot edge position
-  input  logic                 update_last,
   output logic                 parity,            // parity of the sub-layer so far, this edge included
 
   // record write data (c6 and c7)
@@ -100,13 +101,12 @@ module ldpc_check_node
   logic signed [MSG_WIDTH:0]  sum;
 
   // STORED RECORD
-  always_ff @(posedge clk) begin
-    if (load_record) begin
-      old_record <= stored[15:0];
-    end
-    if (load_signs) begin
-      old_signs <= stored[27:16];
-    end
+  always_ff @(posedge record_clk) begin
+    old_record <= stored[15:0];
+  end
+
+  always_ff @(posedge signs_clk) begin
+    old_signs <= stored[27:16];
   end
 
   // PREVIOUS MESSAGE
@@ -165,14 +165,12 @@ module ldpc_check_node
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_valid) begin
-      min1         <= min1_next;
-      min2         <= min2_next;
-      min_index    <= min_index_next;
-      sign_product <= sign_product_next;
-      parity_held  <= parity;
-    end
+  always_ff @(posedge update_clk) begin
+    min1         <= min1_next;
+    min2         <= min2_next;
+    min_index    <= min_index_next;
+    sign_product <= sign_product_next;
+    parity_held  <= parity;
   end
 
   // EDGE SIGNS
@@ -210,13 +208,11 @@ module ldpc_check_node
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (update_valid && update_last) begin
-      final_min1         <= min1_reduced_next;
-      final_min2         <= min2_reduced_next;
-      final_index        <= min_index_next;
-      final_sign_product <= sign_product_next;
-    end
+  always_ff @(posedge final_clk) begin
+    final_min1         <= min1_reduced_next;
+    final_min2         <= min2_reduced_next;
+    final_index        <= min_index_next;
+    final_sign_product <= sign_product_next;
   end
 
   // NEW MESSAGE

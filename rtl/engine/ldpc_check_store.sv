@@ -1,6 +1,8 @@
 // Check records and edge signs of every sub-layer, in three single-port macros.
 module ldpc_check_store (
   input  logic         clk,
+  input  logic         clock_on,
+  input  logic         scan_en,
 
   // read at c1, data at the macro outputs in c2
   input  logic         read,
@@ -43,7 +45,9 @@ module ldpc_check_store (
 
   for (genvar index = 0; index < MACROS; index++) begin : g_macro
     ldpc_ram_sp_64x256 u_ram (
-      .clk   (clk),
+      .clk      (clk),
+      .clock_on (clock_on),
+      .scan_en  (scan_en),
       .ce    (enable),
       .we    (write_enable),
       .addr  (address),

@@ -5,6 +5,8 @@ module ldpc_decision_fifo
   parameter int DEPTH = 24
 ) (
   input  logic                      clk,
+  input  logic                      entry_clk,       // ungated: each entry has its own gate
+  input  logic                      scan_en,
   input  logic                      reset,
   input  logic                      push,
   input  logic [HD_WIDTH-1:0]       push_decisions,
@@ -37,10 +39,23 @@ module ldpc_decision_fifo
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entries[write_pointer] <= {push_decisions, push_word, push_rotation};
+  // ENTRIES
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic                   gated_clk;
+    logic [ENTRY_WIDTH-1:0] held;
+
+    ldpc_clock_gate u_gate (
+      .clk         (entry_clk),
+      .enable      ((push && write_pointer == POINTER_WIDTH'(index)) || reset),
+      .test_enable (scan_en),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      held <= {push_decisions, push_word, push_rotation};
     end
+
+    assign entries[index] = held;
   end
 
   assign {head_decisions, head_word, head_rotation} = entries[read_pointer];

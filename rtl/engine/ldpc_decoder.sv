@@ -5,6 +5,8 @@ module ldpc_decoder
   input  logic                      clk,
   input  logic                      reset,
   input  logic                      flush,
+  input  logic                      scan_en,
+  input  logic                      active,          // from the bank hand-over until done
   input  logic                      start,
   input  logic [CODE_WIDTH-1:0]     code,
   input  logic [ITER_WIDTH-1:0]     max_iter,
@@ -54,10 +56,71 @@ module ldpc_decoder
   logic [ITER_WIDTH-1:0] max_iter_held;
   logic                  early_stop_held;
 
+  // CLOCK GATES
+  // Register-level gates take the ungated clock, so that every gated register is one gate below
+  // the tree's root; their enables are held only while a codeword is decoded.
+  logic       decoder_on;
+  logic       shared_clk;
+  logic [2:0] row_clk;
+  logic [2:0] record_clk;
+  logic [2:0] signs_clk;
+  logic [2:0] update_clk;
+  logic [2:0] final_clk;
+  logic       load_record;
+  logic       load_signs;
+  logic       update_valid;
+  logic       update_last;
+
+  assign decoder_on = active || reset || flush;
+
+  ldpc_clock_gate u_shared_gate (
+    .clk         (clk),
+    .enable      (decoder_on),
+    .test_enable (scan_en),
+    .gated_clk   (shared_clk)
+  );
+
+  for (genvar row = 0; row < 3; row++) begin : g_row
+    ldpc_clock_gate u_row_gate (
+      .clk         (clk),
+      .enable      (decoder_on),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk[row])
+    );
+
+    ldpc_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (load_record || reset || flush),
+      .test_enable (scan_en),
+      .gated_clk   (record_clk[row])
+    );
+
+    ldpc_clock_gate u_signs_gate (
+      .clk         (clk),
+      .enable      (load_signs || reset || flush),
+      .test_enable (scan_en),
+      .gated_clk   (signs_clk[row])
+    );
+
+    ldpc_clock_gate u_update_gate (
+      .clk         (clk),
+      .enable      (update_valid || reset || flush),
+      .test_enable (scan_en),
+      .gated_clk   (update_clk[row])
+    );
+
+    ldpc_clock_gate u_final_gate (
+      .clk         (clk),
+      .enable      ((update_valid && update_last) || reset || flush),
+      .test_enable (scan_en),
+      .gated_clk   (final_clk[row])
+    );
+  end
+
   assign accept = start && !running && !reset && !flush;
   assign clear  = reset || flush || finish;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     if (clear) begin
       running <= 1'b0;
     end else if (accept) begin
@@ -65,7 +128,7 @@ module ldpc_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     if (reset) begin
       max_iter_held   <= ITER_WIDTH'(1);
       early_stop_held <= 1'b0;
@@ -95,7 +158,7 @@ module ldpc_decoder
   logic [4:0]              gap;
 
   ldpc_layer_ctrl u_layer_ctrl (
-    .clk                (clk),
+    .clk                (shared_clk),
     .reset              (clear),
     .start              (accept),
     .code               (code_legal(code)),
@@ -129,7 +192,7 @@ module ldpc_decoder
 
   assign issue = running && head_valid && !head_pending && gap_ok && !(record_edge && record_write_ahead);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     if (clear) begin
       gap <= 5'd0;
     end else if (issue && head.last) begin
@@ -140,7 +203,7 @@ module ldpc_decoder
   end
 
   ldpc_scoreboard u_scoreboard (
-    .clk           (clk),
+    .clk           (shared_clk),
     .reset         (clear),
     .check_word    (head.word),
     .check_pending (head_pending),
@@ -151,7 +214,7 @@ module ldpc_decoder
   );
 
   // EDGE STAGES
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     if (clear) begin
       valid <= '0;
     end else begin
@@ -159,7 +222,7 @@ module ldpc_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     tag[0] <= head;
     for (int stage = 1; stage < STAGES; stage++) begin
       tag[stage] <= tag[stage-1];
@@ -173,14 +236,14 @@ module ldpc_decoder
   logic [LANE_BUS_WIDTH-1:0] posterior_read;
   logic [LANE_BUS_WIDTH-1:0] posterior_shifted;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     posterior_read <= pst_rd_data;
   end
 
   ldpc_shifter #(
     .REVERSE (1'b0)
   ) u_forward_shifter (
-    .clk      (clk),
+    .clk      (shared_clk),
     .data_in  (posterior_read),
     .rotation (tag[2].rotation),
     .data_out (posterior_shifted)
@@ -189,8 +252,6 @@ module ldpc_decoder
   // CHECK RECORD STORE
   logic         first_iteration [STAGES];
   logic         record_read;
-  logic         load_record;
-  logic         load_signs;
   logic         record_write_first;
   logic         record_write_second;
   logic [767:0] record_read_data;
@@ -206,11 +267,15 @@ module ldpc_decoder
   assign record_read         = valid[1] && !first_iteration[1] && (tag[1].index == 5'd0 || tag[1].index == 5'd12);
   assign load_record         = valid[2] && !first_iteration[2] && (tag[2].index == 5'd0);
   assign load_signs          = valid[2] && !first_iteration[2] && (tag[2].index == 5'd0 || tag[2].index == 5'd12);
+  assign update_valid        = valid[5];
+  assign update_last         = tag[5].last;
   assign record_write_first  = valid[6] && tag[6].last;
   assign record_write_second = valid[7] && tag[7].last && two_words;
 
   ldpc_check_store u_check_store (
     .clk                   (clk),
+    .clock_on              (reset || flush),
+    .scan_en               (scan_en),
     .read                  (record_read),
     .read_second           (tag[1].index == 5'd12),
     .read_sublayer         (tag[1].sublayer),
@@ -233,7 +298,7 @@ module ldpc_decoder
 
   assign distribution_start = valid[3] && tag[3].last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     if (clear) begin
       back_valid[0] <= 1'b0;
     end else if (distribution_start) begin
@@ -243,7 +308,7 @@ module ldpc_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     if (distribution_start) begin
       distribution_index         <= 5'd0;
       distribution_last          <= tag[3].index;
@@ -268,7 +333,7 @@ module ldpc_decoder
   logic [PST_ADDR_WIDTH-1:0] return_word;
   logic [4:0]                return_rotation;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     if (clear) begin
       back_valid[DISTRIBUTION_STAGES-1:1] <= '0;
     end else begin
@@ -276,7 +341,7 @@ module ldpc_decoder
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     for (int stage = 1; stage < DISTRIBUTION_STAGES; stage++) begin
       back[stage] <= back[stage-1];
     end
@@ -290,7 +355,9 @@ module ldpc_decoder
   logic [LANE_BUS_WIDTH-1:0] fifo_messages;
 
   ldpc_message_fifo u_message_fifo (
-    .clk        (clk),
+    .clk        (shared_clk),
+    .ram_clk    (clk),
+    .scan_en    (scan_en),
     .reset      (clear),
     .write      (valid[5]),
     .write_data (messages),
@@ -305,7 +372,9 @@ module ldpc_decoder
   ldpc_decision_fifo #(
     .DEPTH (24)
   ) u_decision_fifo (
-    .clk            (clk),
+    .clk            (shared_clk),
+    .entry_clk      (clk),
+    .scan_en        (scan_en),
     .reset          (clear),
     .push           (valid[5]),
     .push_decisions (decisions),
@@ -321,7 +390,7 @@ module ldpc_decoder
   logic [23:0] update_select;
 
   // The edge position is decoded once, a stage early, for the sign registers of every lane.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge shared_clk) begin
     for (int position = 0; position < 24; position++) begin
       update_select[position] <= (tag[4].index == 5'(position));
     end
@@ -334,20 +403,23 @@ module ldpc_decoder
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     localparam int SLICE = 256 * (lane / LANES_PER_MACRO) + RECORD_SLICE * (lane % LANES_PER_MACRO);
 
+    localparam int ROW = lane / LANES_PER_MACRO;
+
     ldpc_check_node u_check_node (
-      .clk           (clk),
+      .clk           (row_clk[ROW]),
+      .record_clk    (record_clk[ROW]),
+      .signs_clk     (signs_clk[ROW]),
+      .update_clk    (update_clk[ROW]),
+      .final_clk     (final_clk[ROW]),
       .stored        (record_read_data[SLICE +: RECORD_SLICE]),
-      .load_record   (load_record),
-      .load_signs    (load_signs),
       .old_index     (tag[3].index),
       .old_zero      (first_iteration[3]),
       .posterior     (posterior_shifted[MSG_WIDTH*lane +: MSG_WIDTH]),
       .message       (messages[MSG_WIDTH*lane +: MSG_WIDTH]),
       .decision      (decisions[lane]),
-      .update_valid  (valid[5]),
+      .update_valid  (update_valid),
       .update_index  (tag[5].index),
       .update_select (update_select),
-      .update_last   (tag[5].last),
       .parity        (parities[lane]),
       .write_second  (record_write_second),
       .record_word   (record_write_data[SLICE +: RECORD_SLICE]),
@@ -365,7 +437,7 @@ module ldpc_decoder
 
   // EARLY STOP
   ldpc_early_stop u_early_stop (
-    .clk                   (clk),
+    .clk                   (shared_clk),
     .reset                 (reset || flush || accept),
     .early_stop            (early_stop_held),
     .max_iter              (max_iter_held),
@@ -385,11 +457,34 @@ module ldpc_decoder
     .fail                  (fail)
   );
 
+`ifndef SYNTHESIS
+  // MACRO READ DATA
+  // Every macro port's clock is gated by its access, so its read data must be taken in the
+  // cycle after that port's own read and never later.
+  logic posterior_read_seen;
+  logic record_read_seen;
+  logic message_read_seen;
+
+  always_ff @(posedge clk) begin
+    posterior_read_seen <= pst_rd_en;
+    record_read_seen    <= record_read && !record_write_first && !record_write_second;
+    message_read_seen   <= back_valid[0];
+    if (!reset && !flush) begin
+      assert (!valid[1] || posterior_read_seen)
+        else $error("decoder: posterior word taken without a read in the cycle before");
+      assert (!load_signs || record_read_seen)
+        else $error("decoder: check record taken without a read in the cycle before");
+      assert (!back_valid[1] || message_read_seen)
+        else $error("decoder: variable message taken without a read in the cycle before");
+    end
+  end
+`endif
+
   // REVERSE SHIFT AND WRITE-BACK
   ldpc_shifter #(
     .REVERSE (1'b1)
   ) u_reverse_shifter (
-    .clk      (clk),
+    .clk      (shared_clk),
     .data_in  (posterior_new),
     .rotation (back[4].rotation),
     .data_out (pst_wr_data)

@@ -23,8 +23,8 @@ module ldpc_engine
   input  logic                       dec_ready,
 
   // TEST
+  input  logic                       scan_en,        // clock gates' test enable, and the scan flops after stitching
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                       scan_en,        // reaches the scan flops after stitching
   input  logic [3:0]                 scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]                 scan_out
@@ -126,6 +126,7 @@ module ldpc_engine
 
   ldpc_loader u_loader (
     .clk          (core_clk),
+    .scan_en      (scan_en),
     .reset        (reset),
     .flush        (flush),
     .armed        (armed),
@@ -199,6 +200,8 @@ module ldpc_engine
   ldpc_posterior_banks u_banks (
     .clk             (core_clk),
     .reset           (reset),
+    .flush           (flush),
+    .scan_en         (scan_en),
     .decoding        (decoding),
     .decoding_bank   (decoding_bank),
     .decoder_rd_en   (pst_rd_en),
@@ -222,6 +225,8 @@ module ldpc_engine
     .clk         (core_clk),
     .reset       (reset),
     .flush       (flush),
+    .scan_en     (scan_en),
+    .active      (decoding),
     .start       (decoder_start),
     .code        (code),
     .max_iter    (max_iter),
@@ -260,6 +265,7 @@ module ldpc_engine
   // OUTPUT UNIT
   ldpc_output u_output (
     .clk             (core_clk),
+    .scan_en         (scan_en),
     .reset           (reset),
     .flush           (flush),
     .column_words    (column_words),

@@ -3,6 +3,7 @@ module ldpc_loader
   import ldpc_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        reset,
   input  logic                        flush,
   input  logic                        armed,
@@ -39,17 +40,45 @@ module ldpc_loader
 
   assign clear = reset || flush;
 
+  // WAKE
+  // While no codeword loads, the loader sleeps and the FIFO entries without a marker are popped
+  // and dropped here. An entry with a marker stays at the FIFO head and wakes the loader, which
+  // then runs until the codeword's last word, queue included, is in the bank.
+  logic loader_clk;
+  logic awake;
+  logic entry_marked;
+  logic idle;
+  logic push;
+
+  assign entry_marked = entry[LANE_DATA_WIDTH] || entry[LANE_ENTRY_WIDTH-1];
+
+  always_ff @(posedge clk) begin
+    if (clear || lane_drop) begin
+      awake <= 1'b0;
+    end else if (!awake) begin
+      awake <= entry_valid && entry_marked;
+    end else if (idle && !push) begin
+      awake <= 1'b0;
+    end
+  end
+
+  ldpc_clock_gate u_loader_gate (
+    .clk         (clk),
+    .enable      (awake || clear || lane_drop),
+    .test_enable (scan_en),
+    .gated_clk   (loader_clk)
+  );
+
   // INPUT QUEUE
   // Two entries, so that the FIFO handshake depends on a register only.
   logic [LANE_ENTRY_WIDTH-1:0] queue [2];
   logic [1:0]                  queue_valid;
-  logic                        push;
   logic                        pop;
 
-  assign entry_ready = !queue_valid[1];
-  assign push        = entry_valid && entry_ready;
+  assign entry_ready = awake ? !queue_valid[1] : !entry_marked;
+  assign push        = entry_valid && awake && !queue_valid[1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (clear || lane_drop) begin
       queue_valid <= 2'b00;
     end else if (pop) begin
@@ -61,7 +90,7 @@ module ldpc_loader
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (pop) begin
       queue[0] <= queue_valid[1] ? queue[1] : entry;
       queue[1] <= entry;
@@ -130,8 +159,10 @@ module ldpc_loader
   assign column_end   = consume && open && column_left == 7'(take);
   assign write_last   = writing && write_word == column_words - 2'd1;
   assign codeword_end = write_last && column == 5'(BASE_COLUMNS - 1);
+  assign idle         = !open && !writing && queue_valid == 2'b00 && !write_en &&
+                        !load_start && !load_done && !load_abandon;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (clear || lane_drop) begin
       offset      <= 2'd0;
       marker_done <= 1'b0;
@@ -143,7 +174,7 @@ module ldpc_loader
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (reset) begin
       column_size <= 7'(PROCESSORS);
     end else begin
@@ -160,7 +191,7 @@ module ldpc_loader
   assign truncate = at_marker && armed && open;
   assign overrun  = at_marker && armed && !open && bank_free == 2'b00;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (clear) begin
       open      <= 1'b0;
       load_bank <= 1'b0;
@@ -172,7 +203,7 @@ module ldpc_loader
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (clear || lane_drop || start || truncate) begin
       position   <= '0;
       column     <= '0;
@@ -205,7 +236,7 @@ module ldpc_loader
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     for (int s = 0; s < SLOTS; s++) begin
       for (int j = 0; j < LANE_LLRS; j++) begin
         if (consume && open && 3'(j) < take && 32'(position) + j == s) begin
@@ -232,7 +263,7 @@ module ldpc_loader
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (clear || lane_drop) begin
       write_en <= 1'b0;
     end else begin
@@ -240,12 +271,21 @@ module ldpc_loader
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  ldpc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (writing || clear),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (clear) begin
       write_bank <= 1'b0;
       write_addr <= '0;
       write_data <= '0;
-    end else if (writing) begin
+    end else begin
       write_bank <= load_bank;
       write_addr <= word_base + PST_ADDR_WIDTH'(write_word);
       for (int l = 0; l < PROCESSORS; l++) begin
@@ -255,7 +295,7 @@ module ldpc_loader
   end
 
   // EVENTS
-  always_ff @(posedge clk) begin
+  always_ff @(posedge loader_clk) begin
     if (clear) begin
       load_start   <= 1'b0;
       load_done    <= 1'b0;

@@ -3,7 +3,9 @@ module ldpc_message_fifo
   import ldpc_pkg::*;
 (
   input  logic                      clk,
+  input  logic                      ram_clk,         // ungated, for the macros' own gates
   input  logic                      reset,
+  input  logic                      scan_en,
   input  logic                      write,
   input  logic [LANE_BUS_WIDTH-1:0] write_data,
   input  logic                      read,
@@ -38,7 +40,9 @@ module ldpc_message_fifo
 
   for (genvar index = 0; index < PST_MACROS; index++) begin : g_macro
     ldpc_ram_2p_128x64 u_ram (
-      .clk     (clk),
+      .clk      (ram_clk),
+      .clock_on (reset),
+      .scan_en  (scan_en),
       .rd_en   (read),
       .rd_addr (read_pointer),
       .rd_data (macro_read_data[MACRO_WIDTH*index +: MACRO_WIDTH]),

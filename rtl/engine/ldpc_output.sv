@@ -3,6 +3,7 @@ module ldpc_output
   import ldpc_pkg::*;
 (
   input  logic                        clk,
+  input  logic                        scan_en,
   input  logic                        reset,
   input  logic                        flush,
   input  logic [M_WIDTH-1:0]          column_words,
@@ -79,7 +80,23 @@ module ldpc_output
                           beat_used != (BEAT_INDEX+1)'(BEAT_DEPTH);
   assign pipeline_empty = pending == '0;
 
-  always_ff @(posedge clk) begin
+  // CLOCK GATE
+  // Open while a bank waits for output or is read out, while beats wait for the pins, and while a
+  // dropped or truncated codeword waits to be reported. The dec_* pin registers stay on clk.
+  logic output_clk;
+  logic output_on;
+
+  assign output_on = reset || flush || bank_decoded != 2'b00 || phase != IDLE || beat_used != '0 ||
+                     (record_valid && record_kind != RECORD_DECODED);
+
+  ldpc_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (output_on),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (reset || flush) begin
       phase          <= IDLE;
       word           <= '0;
@@ -125,7 +142,7 @@ module ldpc_output
   assign record_pop   = short_record || phase == FINISH;
   assign release_bank = phase == FINISH;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (reset || flush) begin
       pending <= '0;
     end else begin
@@ -137,7 +154,7 @@ module ldpc_output
   logic       read_last;
   logic [1:0] read_offset;                           // word within its block column
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (reset || flush) begin
       read_en     <= 1'b0;
       read_addr   <= '0;
@@ -161,7 +178,7 @@ module ldpc_output
   logic [1:0]            decision_offset;
   logic [PROCESSORS-1:0] decision;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (reset || flush) begin
       fetch_valid  <= 1'b0;
       fetch_last   <= 1'b0;
@@ -173,7 +190,7 @@ module ldpc_output
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (reset || flush) begin
       decision_valid  <= 1'b0;
       decision_last   <= 1'b0;
@@ -190,6 +207,21 @@ module ldpc_output
       end
     end
   end
+
+`ifndef SYNTHESIS
+  // MACRO READ DATA
+  // The bank's read clock is gated by its access, so its word is taken in the cycle after the
+  // read and never later.
+  logic read_seen;
+
+  always_ff @(posedge clk) begin
+    read_seen <= read_en;
+    if (!reset && !flush) begin
+      assert (!fetch_valid || read_seen)
+        else $error("output: posterior word taken without a read in the cycle before");
+    end
+  end
+`endif
 
   // COLUMN GATHER
   // Bit v of a block column is lane v div m of word v mod m.
@@ -210,10 +242,19 @@ module ldpc_output
 
   assign column_complete = decision_valid && decision_offset == column_words - 2'd1;
 
-  always_ff @(posedge clk) begin
+  logic gather_clk;
+
+  ldpc_clock_gate u_gather_gate (
+    .clk         (clk),
+    .enable      (decision_valid || reset || flush),
+    .test_enable (scan_en),
+    .gated_clk   (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
     if (reset || flush) begin
       gather <= '0;
-    end else if (decision_valid) begin
+    end else begin
       gather <= gather_next;
     end
   end
@@ -231,15 +272,30 @@ module ldpc_output
 
   assign emit = chunks_left != '0;
 
-  always_ff @(posedge clk) begin
+  logic column_clk;
+
+  ldpc_clock_gate u_column_gate (
+    .clk         (clk),
+    .enable      (column_complete || reset || flush),
+    .test_enable (scan_en),
+    .gated_clk   (column_clk)
+  );
+
+  always_ff @(posedge column_clk) begin
     if (reset || flush) begin
       column_bits <= '0;
       column_last <= 1'b0;
+    end else begin
+      column_bits <= gather_next;
+      column_last <= decision_last;
+    end
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (reset || flush) begin
       chunks_left <= '0;
       chunk_index <= '0;
     end else if (column_complete) begin
-      column_bits <= gather_next;
-      column_last <= decision_last;
       chunks_left <= column_words;
       chunk_index <= '0;
     end else if (emit) begin
@@ -248,7 +304,7 @@ module ldpc_output
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (reset || flush) begin
       chunk_valid <= 1'b0;
       chunk_last  <= 1'b0;
@@ -278,14 +334,23 @@ module ldpc_output
   assign full_beat    = append && fill_sum[6];
   assign closing_beat = phase == FINISH && fill != '0;
 
-  always_ff @(posedge clk) begin
+  logic packing_clk;
+
+  ldpc_clock_gate u_packing_gate (
+    .clk         (clk),
+    .enable      (append || closing_beat || reset || flush),
+    .test_enable (scan_en),
+    .gated_clk   (packing_clk)
+  );
+
+  always_ff @(posedge packing_clk) begin
     if (reset || flush || closing_beat) begin
       packed_bits <= '0;
       fill        <= '0;
     end else if (full_beat) begin
       packed_bits <= BEAT_WIDTH'(combined[BEAT_WIDTH +: PROCESSORS]);
       fill        <= fill_sum[5:0];
-    end else if (append) begin
+    end else begin
       packed_bits <= combined[BEAT_WIDTH-1:0];
       fill        <= fill_sum[5:0];
     end
@@ -320,7 +385,7 @@ module ldpc_output
   end
 
   // BEAT FIFO
-  always_ff @(posedge clk) begin
+  always_ff @(posedge output_clk) begin
     if (reset || flush) begin
       beat_head <= '0;
       beat_tail <= '0;
@@ -336,10 +401,22 @@ module ldpc_output
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_push) begin
-      beats[beat_tail] <= {beat_status, beat_last, beat_data};
+  for (genvar index = 0; index < BEAT_DEPTH; index++) begin : g_beat
+    logic                   beat_clk;
+    logic [ENTRY_WIDTH-1:0] held;
+
+    ldpc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((beat_push && beat_tail == BEAT_INDEX'(index)) || reset || flush),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      held <= {beat_status, beat_last, beat_data};
     end
+
+    assign beats[index] = held;
   end
 
   // PINS

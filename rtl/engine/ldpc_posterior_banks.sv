@@ -4,6 +4,8 @@ module ldpc_posterior_banks
 (
   input  logic                      clk,
   input  logic                      reset,
+  input  logic                      flush,
+  input  logic                      scan_en,
 
   // DECODER
   input  logic                      decoding,
@@ -61,7 +63,9 @@ module ldpc_posterior_banks
 
     for (genvar i = 0; i < PST_MACROS; i++) begin : g_slice
       ldpc_ram_2p_128x64 u_ram (
-        .clk     (clk),
+        .clk      (clk),
+        .clock_on (reset || flush),
+        .scan_en  (scan_en),
         .rd_en   (rd_en),
         .rd_addr (rd_addr),
         .rd_data (rd_data[b][MACRO_WIDTH*i +: MACRO_WIDTH]),

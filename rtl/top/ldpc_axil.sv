@@ -3,6 +3,7 @@ module ldpc_axil (
   input  logic        clk,
   input  logic        reset,
   input  logic        core_reset,          // core domain in reset, asserted without delay
+  input  logic        scan_en,
 
   // AXI4-LITE
   input  logic [11:0] s_axil_awaddr,
@@ -161,6 +162,28 @@ module ldpc_axil (
   end
 
   // CONFIGURATION REGISTERS
+  // The low word of STA_ADDR is 32 bits written together, so it has its own gate.
+  logic [31:0] sta_addr_low;
+  logic [15:0] sta_addr_high;
+  logic        sta_addr_clk;
+
+  assign cfg_sta_addr = {sta_addr_high, sta_addr_low};
+
+  ldpc_clock_gate u_sta_addr_gate (
+    .clk         (clk),
+    .enable      ((write_go & (aw_word == REG_STA_ADDR_LO)) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (sta_addr_clk)
+  );
+
+  always_ff @(posedge sta_addr_clk) begin
+    if (reset) begin
+      sta_addr_low <= 32'd0;
+    end else begin
+      sta_addr_low <= merged;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       cfg_code <= 4'd0;
@@ -169,7 +192,7 @@ module ldpc_axil (
       cfg_cw_count <= 14'd0;
       cfg_shorten <= 16'd0;
       cfg_psdu_len <= 21'd0;
-      cfg_sta_addr <= 48'd0;
+      sta_addr_high <= 16'd0;
       cfg_ppdu_time <= 16'd0;
     end else if (write_go) begin
       case (aw_word)
@@ -184,8 +207,7 @@ module ldpc_axil (
         REG_CW_COUNT:    cfg_cw_count <= merged[13:0];
         REG_SHORTEN:     cfg_shorten <= merged[15:0];
         REG_PSDU_LEN:    cfg_psdu_len <= merged[20:0];
-        REG_STA_ADDR_LO: cfg_sta_addr[31:0] <= merged;
-        REG_STA_ADDR_HI: cfg_sta_addr[47:32] <= merged[15:0];
+        REG_STA_ADDR_HI: sta_addr_high <= merged[15:0];
         REG_PPDU_TIME:   cfg_ppdu_time <= merged[15:0];
         default: begin
         end

@@ -1,6 +1,8 @@
 // AXI4-Stream output: octet packing into 64-bit beats and a queue held against TREADY.
 module ldpc_axis (
-  input  logic        clk,
+  input  logic        clk,            // stream clock
+  input  logic        root_clk,       // ungated, for the port registers and the register gates
+  input  logic        scan_en,
   input  logic        reset,
   input  logic        close_request,  // arm or lane reset: end an open packet with an error
   input  logic        aborted,
@@ -23,7 +25,8 @@ module ldpc_axis (
   input  logic        m_axis_tready,
 
   output logic        busy,
-  output logic        error_end
+  output logic        error_end,
+  output logic        pending         // the stream clock is needed
 );
 
   localparam int QUEUE_DEPTH = 3;
@@ -100,11 +103,20 @@ module ldpc_axis (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (accept_word & ~held_valid & ~in_last) begin
-      held_word <= in_word;
-      held_flags <= in_flags;
-    end
+  // The held word goes into the beat that closes a packet at an ARM, so the flush stays out of
+  // this enable.
+  logic held_clk;
+
+  ldpc_clock_gate u_held_gate (
+    .clk         (root_clk),
+    .enable      ((accept_word & ~held_valid & ~in_last) | reset),
+    .test_enable (scan_en),
+    .gated_clk   (held_clk)
+  );
+
+  always_ff @(posedge held_clk) begin
+    held_word <= in_word;
+    held_flags <= in_flags;
   end
 
 `ifndef SYNTHESIS
@@ -122,12 +134,13 @@ module ldpc_axis (
   // only while the queue can take one more beat.
   localparam int ENTRY_WIDTH = 64 + 8 + 1 + 2;
 
-  logic [QUEUE_DEPTH-1:0][ENTRY_WIDTH-1:0] queue;
-  logic [QUEUE_DEPTH-1:0][ENTRY_WIDTH-1:0] queue_hold;
-  logic [QUEUE_DEPTH-1:0][ENTRY_WIDTH-1:0] queue_shift;
-  logic [ENTRY_WIDTH-1:0]                  push_entry;
-  logic [1:0]                              fill;
-  logic                                    pop;
+  logic [ENTRY_WIDTH-1:0] queue [QUEUE_DEPTH];
+  logic [ENTRY_WIDTH-1:0] head;
+  logic [ENTRY_WIDTH-1:0] queue_hold [QUEUE_DEPTH];
+  logic [ENTRY_WIDTH-1:0] queue_shift [QUEUE_DEPTH];
+  logic [ENTRY_WIDTH-1:0] push_entry;
+  logic [1:0]             fill;
+  logic                   pop;
 
   assign pop = m_axis_tvalid & m_axis_tready;
   assign push_entry = {push_data, push_keep, push_last, push_user};
@@ -146,30 +159,61 @@ module ldpc_axis (
   always_ff @(posedge clk) begin
     if (reset) begin
       fill <= 2'd0;
-      m_axis_tvalid <= 1'b0;
       run <= 1'b0;
     end else begin
       if (pop) begin
         fill <= fill + 2'(push) - 2'd1;
-        m_axis_tvalid <= (fill != 2'd1) | push;
       end else begin
         fill <= fill + 2'(push);
-        m_axis_tvalid <= (fill != 2'd0) | push;
       end
       run <= (3'(fill) + 3'(push)) <= 3'(QUEUE_DEPTH - 1);
     end
   end
 
-  always_ff @(posedge clk) begin
+  // PORT REGISTERS
+  always_ff @(posedge root_clk) begin
     if (reset) begin
-      for (int i = 0; i < QUEUE_DEPTH; i++) begin
-        queue[i][10:0] <= 11'd0;
-      end
+      m_axis_tvalid <= 1'b0;
     end else if (pop) begin
-      queue <= queue_shift;
+      m_axis_tvalid <= (fill != 2'd1) | push;
     end else begin
-      queue <= queue_hold;
+      m_axis_tvalid <= (fill != 2'd0) | push;
     end
+  end
+
+  always_ff @(posedge root_clk) begin
+    if (reset) begin
+      head[10:0] <= 11'd0;
+    end else if (pop) begin
+      head <= queue_shift[0];
+    end else begin
+      head <= queue_hold[0];
+    end
+  end
+
+  assign queue[0] = head;
+
+  // The entries behind the head load only on a push into them or a pop. A flush edge would
+  // overwrite a beat waiting on TREADY, so the flush stays out of these enables.
+  for (genvar i = 1; i < QUEUE_DEPTH; i++) begin : g_entry
+    logic                   entry_clk;
+    logic [ENTRY_WIDTH-1:0] entry;
+
+    ldpc_clock_gate u_gate (
+      .clk         (root_clk),
+      .enable      (pop | (push & (fill == 2'(i))) | reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry <= pop ? queue_shift[i] : push_entry;
+      if (reset) begin
+        entry[10:0] <= 11'd0;
+      end
+    end
+
+    assign queue[i] = entry;
   end
 
 `ifndef SYNTHESIS
@@ -186,5 +230,9 @@ module ldpc_axis (
   assign m_axis_tlast = queue[0][2];
   assign m_axis_tuser = queue[0][1:0];
   assign busy = packet_open | close_pending | (fill != 2'd0);
+
+  // CLOCK DEMAND
+  // A beat held against TREADY keeps the clock, so the closing beat is taken.
+  assign pending = in_valid | close_request | close_pending | ~run | m_axis_tvalid;
 
 endmodule

@@ -1,11 +1,14 @@
 // Reorder buffer write side: skid buffers, slots and the two macro write ports.
 module ldpc_collect (
-  input  logic              clk,
+  input  logic              clk,            // data path clock
+  input  logic              root_clk,       // ungated, for the register gates
+  input  logic              scan_en,
   input  logic              reset,
   input  logic              arm,
   input  logic              flush,
   input  logic              accepting,
   input  logic [3:0][12:0]  quota,
+  output logic              pending,        // a beat, a skid entry or a filled slot needs the clock
 
   // ENGINE RECORDS
   input  logic [3:0][63:0]  dec_data,
@@ -37,9 +40,9 @@ module ldpc_collect (
   localparam int SKID_DEPTH = 4;
 
   // SKID BUFFERS
-  logic [3:0][SKID_DEPTH-1:0][63:0] skid_data;
-  logic [3:0][SKID_DEPTH-1:0]       skid_last;
-  logic [3:0][SKID_DEPTH-1:0][5:0]  skid_status;
+  logic [63:0]                      skid_data [4][SKID_DEPTH];
+  logic                             skid_last [4][SKID_DEPTH];
+  logic [5:0]                       skid_status [4][SKID_DEPTH];
   logic [3:0][1:0]                  write_pointer;
   logic [3:0][1:0]                  read_pointer;
   logic [3:0][2:0]                  fill;
@@ -136,13 +139,31 @@ module ldpc_collect (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (push[k]) begin
-        skid_data[k][write_pointer[k]] <= dec_data[k];
-        skid_last[k][write_pointer[k]] <= dec_last[k];
-        skid_status[k][write_pointer[k]] <= dec_status[k];
+  // A beat that is not pushed (past the quota) lands in the free entry at the write pointer,
+  // which nothing reads. dec_ready leaves room for every beat, pushed or not.
+  for (genvar k = 0; k < 4; k++) begin : g_skid
+    for (genvar e = 0; e < SKID_DEPTH; e++) begin : g_entry
+      logic        entry_clk;
+      logic [63:0] entry_data;
+      logic        entry_last;
+      logic [5:0]  entry_status;
+
+      ldpc_clock_gate u_gate (
+        .clk         (root_clk),
+        .enable      ((dec_valid[k] & accepting & (write_pointer[k] == 2'(e))) | reset | flush),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        entry_data <= dec_data[k];
+        entry_last <= dec_last[k];
+        entry_status <= dec_status[k];
       end
+
+      assign skid_data[k][e] = entry_data;
+      assign skid_last[k][e] = entry_last;
+      assign skid_status[k][e] = entry_status;
     end
   end
 
@@ -185,7 +206,9 @@ module ldpc_collect (
           read_slot[k] <= ~read_slot[k];
         end
         for (int s = 0; s < 2; s++) begin
-          if (pop[k] & head_last[k] & (write_slot[k] == s[0])) begin
+          if (~accepting) begin
+            slot_full[k][s] <= 1'b0;
+          end else if (pop[k] & head_last[k] & (write_slot[k] == s[0])) begin
             slot_full[k][s] <= 1'b1;
           end else if (release_slot & (release_engine == 2'(k)) & (read_slot[k] == s[0])) begin
             slot_full[k][s] <= 1'b0;
@@ -209,7 +232,8 @@ module ldpc_collect (
   end
 
   // CODEWORD COUNTERS
-  // A codeword counts when its last beat is written into the reorder buffer.
+  // A codeword counts when its last beat is written into the reorder buffer. The counters are
+  // read over AXI4-Lite, so they sit outside the data path gate.
   logic [3:0] record_dropped;
   logic [3:0] record_failed;
   logic [3:0] record_ok;
@@ -231,7 +255,16 @@ module ldpc_collect (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic counter_clk;
+
+  ldpc_clock_gate u_counter_gate (
+    .clk         (root_clk),
+    .enable      ((accepting & (|fill)) | reset | flush),
+    .test_enable (scan_en),
+    .gated_clk   (counter_clk)
+  );
+
+  always_ff @(posedge counter_clk) begin
     if (reset | arm) begin
       cw_ok <= 14'd0;
       cw_failed <= 14'd0;
@@ -242,5 +275,10 @@ module ldpc_collect (
       cw_dropped <= cw_dropped + 14'(dropped_sum);
     end
   end
+
+  // CLOCK DEMAND
+  // dec_ready settles at all ones two cycles after the skid buffers empty.
+  assign pending = (accepting & (|dec_valid)) | (|fill) | (|slot_full) |
+                   ~(&{dec_ready, ready_previous});
 
 endmodule

@@ -1,7 +1,10 @@
 // Descrambler for x^7 + x^4 + 1, 32 bits a cycle, and removal of the SERVICE field.
 module ldpc_descrambler (
-  input  logic        clk,
+  input  logic        clk,            // data path clock
+  input  logic        root_clk,       // ungated, for the register gates
+  input  logic        scan_en,
   input  logic        reset,
+  input  logic        flush,          // arm and abort flush
   input  logic        clear,
   input  logic        run,
 
@@ -14,7 +17,8 @@ module ldpc_descrambler (
   output logic [31:0] out_word,
   output logic [3:0]  out_flags,
   output logic        out_end,
-  output logic        service_flag    // a SERVICE octet came from a failed or lost codeword
+  output logic        service_flag,   // a SERVICE octet came from a failed or lost codeword
+  output logic        busy
 );
 
   // Sequence bits x[i] = x[i-7] ^ x[i-4]. state holds the last seven, oldest in bit 0.
@@ -62,12 +66,20 @@ module ldpc_descrambler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      plain_word <= result[31:0];
-      plain_flags <= in_flags;
-      plain_end <= in_end;
-    end
+  // The plain word is only read with plain_valid, so it loads only with a valid input word.
+  logic plain_clk;
+
+  ldpc_clock_gate u_plain_gate (
+    .clk         (root_clk),
+    .enable      ((run & in_valid) | reset | flush),
+    .test_enable (scan_en),
+    .gated_clk   (plain_clk)
+  );
+
+  always_ff @(posedge plain_clk) begin
+    plain_word <= result[31:0];
+    plain_flags <= in_flags;
+    plain_end <= in_end;
   end
 
   // SERVICE REMOVAL
@@ -87,14 +99,26 @@ module ldpc_descrambler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run & plain_valid) begin
-      held_half <= plain_word[31:16];
-      held_flags <= plain_flags[3:2];
-      out_word <= {plain_word[15:0], held_half};
-      out_flags <= {plain_flags[1:0], held_flags};
-      out_end <= plain_end;
-    end
+  // A flush loads the group too. It comes only while the pipe is cleared or empty, and the next
+  // PSDU starts with the SERVICE word, which reloads the held half.
+  logic output_clk;
+
+  ldpc_clock_gate u_output_gate (
+    .clk         (root_clk),
+    .enable      ((run & plain_valid) | reset | flush),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    held_half <= plain_word[31:16];
+    held_flags <= plain_flags[3:2];
+    out_word <= {plain_word[15:0], held_half};
+    out_flags <= {plain_flags[1:0], held_flags};
+    out_end <= plain_end;
   end
+
+  // CLOCK DEMAND
+  assign busy = plain_valid | out_valid;
 
 endmodule

@@ -1,7 +1,10 @@
 // Reorder buffer read side: codewords in order, less their shortening bits, with filler for lost ones.
 module ldpc_drain (
-  input  logic              clk,
+  input  logic              clk,            // data path clock
+  input  logic              root_clk,       // ungated, for the register gates
+  input  logic              scan_en,
   input  logic              reset,
+  input  logic              flush,          // arm and abort flush
   input  logic              clear,
   input  logic              start,
   input  logic              run,
@@ -31,7 +34,8 @@ module ldpc_drain (
   output logic [6:0]        out_bits,       // 1 to 64
   output logic              out_flag,       // filler or bits of a codeword that failed
   output logic              out_end,
-  output logic              done
+  output logic              done,
+  output logic              busy
 );
 
   typedef enum logic [2:0] {
@@ -147,6 +151,8 @@ module ldpc_drain (
   logic [6:0]  read_bits;
   logic        read_flag;
   logic        read_end;
+  logic        read_fresh;                   // the macro output is from last cycle's read
+  logic [63:0] read_copy;
   logic        raw_valid;
   logic [63:0] raw_data;
   logic [6:0]  raw_bits;
@@ -167,24 +173,61 @@ module ldpc_drain (
   end
 
   always_ff @(posedge clk) begin
+    read_fresh <= |ram_rd_en;
     if (advance) begin
       read_from_ram <= (state == BEATS) & ~lost;
       read_macro <= engine[1];
       read_bits <= ((state == PAD) | (beat == last_beat)) ? ((state == PAD) ? 7'd16 : last_bits) : 7'd64;
       read_flag <= (state == BEATS) & flagged;
       read_end <= state == PAD;
-
-      // The macro output is held until the next read, so a stalled beat is taken late.
-      raw_data <= read_from_ram ? ram_rd_data[read_macro] : 64'd0;
-      raw_bits <= read_bits;
-      raw_flag <= read_flag;
-      raw_end <= read_end;
-
-      out_data <= raw_data & keep_mask;
-      out_bits <= raw_bits;
-      out_flag <= raw_flag;
-      out_end <= raw_end;
     end
+  end
+
+  // A macro output is taken only in the cycle after its read. A beat that stalls in that cycle
+  // keeps a copy, because the read clock is gated.
+  logic read_clk;
+
+  ldpc_clock_gate u_read_gate (
+    .clk         (root_clk),
+    .enable      (read_fresh | reset | flush),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_copy <= ram_rd_data[read_macro];
+  end
+
+  logic raw_clk;
+
+  ldpc_clock_gate u_raw_gate (
+    .clk         (root_clk),
+    .enable      ((advance & read_valid) | reset | flush),
+    .test_enable (scan_en),
+    .gated_clk   (raw_clk)
+  );
+
+  always_ff @(posedge raw_clk) begin
+    raw_data <= read_from_ram ? (read_fresh ? ram_rd_data[read_macro] : read_copy) : 64'd0;
+    raw_bits <= read_bits;
+    raw_flag <= read_flag;
+    raw_end <= read_end;
+  end
+
+  logic out_clk;
+
+  ldpc_clock_gate u_out_gate (
+    .clk         (root_clk),
+    .enable      ((advance & raw_valid) | reset | flush),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_data <= raw_data & keep_mask;
+    out_bits <= raw_bits;
+    out_flag <= raw_flag;
+    out_end <= raw_end;
   end
 
   always_comb begin
@@ -192,5 +235,23 @@ module ldpc_drain (
       keep_mask[b] = 7'(b) < raw_bits;
     end
   end
+
+`ifndef SYNTHESIS
+  logic [1:0] read_previous;
+
+  always_ff @(posedge root_clk) begin
+    read_previous <= ram_rd_en;
+    if (~reset) begin
+      assert (!(read_fresh && !read_previous[read_macro]))
+        else $error("drain: macro %0d output taken without its read in the cycle before", read_macro);
+      assert (read_fresh == (|read_previous))
+        else $error("drain: a macro read was not followed by its take");
+    end
+  end
+`endif
+
+  // CLOCK DEMAND
+  assign busy = ((state != IDLE) & (state != FINISHED)) | release_slot | read_fresh | read_valid |
+                raw_valid | out_valid;
 
 endmodule

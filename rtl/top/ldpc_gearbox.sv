@@ -1,7 +1,10 @@
 // Bit gearbox: beats of 1 to 64 data bits in, 32-bit words out.
 module ldpc_gearbox (
-  input  logic        clk,
+  input  logic        clk,            // data path clock
+  input  logic        root_clk,       // ungated, for the register gates
+  input  logic        scan_en,
   input  logic        reset,
+  input  logic        flush,          // arm and abort flush
   input  logic        clear,
   input  logic        run,
 
@@ -15,7 +18,8 @@ module ldpc_gearbox (
   output logic        out_valid,
   output logic [31:0] out_word,
   output logic [3:0]  out_flags,      // one for each octet
-  output logic        out_end
+  output logic        out_end,
+  output logic        busy
 );
 
   logic [95:0] buffer;
@@ -84,12 +88,23 @@ module ldpc_gearbox (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      out_word <= buffer[31:0];
-      out_flags <= flags[3:0];
-      out_end <= final_word;
-    end
+  // The output word is only read with out_valid, so it loads only when a word goes out.
+  logic word_clk;
+
+  ldpc_clock_gate u_word_gate (
+    .clk         (root_clk),
+    .enable      (emit | reset | flush),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    out_word <= buffer[31:0];
+    out_flags <= flags[3:0];
+    out_end <= final_word;
   end
+
+  // CLOCK DEMAND
+  assign busy = (count != 7'd0) | out_valid;
 
 endmodule

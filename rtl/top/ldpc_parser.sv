@@ -1,7 +1,10 @@
 // A-MPDU delimiter parser, record memory port and the fields of the first MPDU.
 module ldpc_parser (
-  input  logic        clk,
+  input  logic        clk,            // data path clock
+  input  logic        root_clk,       // ungated, for the record window and the register gates
+  input  logic        scan_en,
   input  logic        reset,
+  input  logic        flush,          // arm and abort flush
   input  logic        arm,
   input  logic        clear,
   input  logic        run,
@@ -47,7 +50,8 @@ module ldpc_parser (
   output logic [19:0] rec_count,
   output logic [19:0] crc_errors,
   output logic [19:0] pad_count,
-  output logic        rec_overflow
+  output logic        rec_overflow,
+  output logic        busy
 );
 
   localparam logic [7:0] SIGNATURE = 8'h4E;
@@ -86,13 +90,21 @@ module ldpc_parser (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (run) begin
-      check_word <= in_word;
-      check_flags <= in_flags;
-      check_end <= in_end;
-      check_pass <= (delimiter_crc(in_word[15:0]) == received_crc(in_word)) & (in_word[31:24] == SIGNATURE);
-    end
+  // The checked word is only read with check_valid, so it loads only with a valid input word.
+  logic check_clk;
+
+  ldpc_clock_gate u_check_gate (
+    .clk         (root_clk),
+    .enable      ((run & in_valid) | reset | flush),
+    .test_enable (scan_en),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_word <= in_word;
+    check_flags <= in_flags;
+    check_end <= in_end;
+    check_pass <= (delimiter_crc(in_word[15:0]) == received_crc(in_word)) & (in_word[31:24] == SIGNATURE);
   end
 
   // PSDU EXTENT
@@ -187,15 +199,23 @@ module ldpc_parser (
     end
   end
 
-  // A data field that ends before the PSDU closes the packet with an error.
-  always_ff @(posedge clk) begin
-    if (run & step) begin
-      out_word <= check_word;
-      out_keep <= keep;
-      out_flags <= check_flags & keep;
-      out_last <= is_last | check_end | abort_now;
-      out_error <= (check_end & ~is_last) | abort_now;
-    end
+  // A data field that ends before the PSDU closes the packet with an error. The flush stays out
+  // of this enable, because the word that closes an aborted packet waits here for the stream.
+  logic word_clk;
+
+  ldpc_clock_gate u_word_gate (
+    .clk         (root_clk),
+    .enable      (step | reset),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    out_word <= check_word;
+    out_keep <= keep;
+    out_flags <= check_flags & keep;
+    out_last <= is_last | check_end | abort_now;
+    out_error <= (check_end & ~is_last) | abort_now;
   end
 
   // FIRST MPDU
@@ -212,7 +232,6 @@ module ldpc_parser (
       first_delimiter_ok <= 1'b0;
       words_clean <= 1'b1;
       first_duration <= 16'd0;
-      address_low <= 32'd0;
     end else if (step) begin
       if (word_index == 19'd0) begin
         first_delimiter_ok <= check_pass & (length >= 14'd10) & full_word;
@@ -220,31 +239,68 @@ module ldpc_parser (
       if (word_index == 19'd1) begin
         first_duration <= check_word[31:16];
       end
-      if (word_index == 19'd2) begin
-        address_low <= check_word;
-      end
       if (word_index < 19'd3) begin
         words_clean <= words_clean & (check_flags == 4'b0000);
       end
     end
   end
 
-  // RECORDS AND COUNTERS
+  // A flush loads a word here that is not Address 1. Address 1 is only compared at word 3 of a
+  // PPDU, after word 2 has loaded it.
+  logic address_clk;
+
+  ldpc_clock_gate u_address_gate (
+    .clk         (root_clk),
+    .enable      ((step & (word_index == 19'd2)) | reset | clear | flush),
+    .test_enable (scan_en),
+    .gated_clk   (address_clk)
+  );
+
+  always_ff @(posedge address_clk) begin
+    if (reset | clear) begin
+      address_low <= 32'd0;
+    end else begin
+      address_low <= check_word;
+    end
+  end
+
+  // RECORD WRITES
   logic        write_pending;
   logic [7:0]  write_index;
   logic [31:0] write_word;
 
   always_ff @(posedge clk) begin
     if (reset | arm) begin
-      rec_count <= 20'd0;
-      crc_errors <= 20'd0;
-      pad_count <= 20'd0;
-      rec_overflow <= 1'b0;
       write_pending <= 1'b0;
     end else begin
       write_pending <= step & record & (rec_count < 20'd256);
       write_index <= rec_count[7:0];
       write_word <= record_word;
+    end
+  end
+
+  // COUNTERS AND RECORD WINDOW
+  // Software reads these after the PSDU and during sleep, so they have their own gate, which
+  // opens for a parser step and for a window access.
+  logic window_clk;
+  logic read_issue;
+  logic read_pending;
+  logic read_written;
+
+  ldpc_clock_gate u_window_gate (
+    .clk         (root_clk),
+    .enable      (step | rec_req | rec_done | read_pending | reset | flush),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
+    if (reset | arm) begin
+      rec_count <= 20'd0;
+      crc_errors <= 20'd0;
+      pad_count <= 20'd0;
+      rec_overflow <= 1'b0;
+    end else begin
       if (step & record) begin
         rec_count <= rec_count + 20'd1;
         if (rec_count >= 20'd256) begin
@@ -260,25 +316,19 @@ module ldpc_parser (
     end
   end
 
-  // RECORD WINDOW
   // The parser's write has the port. A window read waits for a free cycle, so a read of a
   // record written in the same cycle returns the new record. Unwritten records read 0.
-  logic read_issue;
-  logic read_pending;
-  logic read_written;
-
   assign read_issue = rec_req & ~rec_done & ~read_pending & ~write_pending & ~reset;
   assign ram_ce = (write_pending & ~reset) | read_issue;
   assign ram_we = write_pending & ~reset;
   assign ram_addr = write_pending ? write_index : rec_index;
   assign ram_wdata = write_word;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge window_clk) begin
     if (reset) begin
       read_pending <= 1'b0;
       read_written <= 1'b0;
       rec_done <= 1'b0;
-      rec_data <= 32'd0;
     end else begin
       read_pending <= read_issue;
       if (read_issue) begin
@@ -286,11 +336,46 @@ module ldpc_parser (
       end
       if (read_pending) begin
         rec_done <= 1'b1;
-        rec_data <= read_written ? ram_rdata : 32'd0;
       end else if (~rec_req) begin
         rec_done <= 1'b0;
       end
     end
   end
+
+  // The RAM output is taken only in the cycle after the read, so the flush stays out of this
+  // enable. A record answered just before an ARM is still waiting for the slave.
+  logic answer_clk;
+
+  ldpc_clock_gate u_answer_gate (
+    .clk         (root_clk),
+    .enable      (read_pending | reset),
+    .test_enable (scan_en),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    if (reset) begin
+      rec_data <= 32'd0;
+    end else begin
+      rec_data <= read_written ? ram_rdata : 32'd0;
+    end
+  end
+
+`ifndef SYNTHESIS
+  logic record_read_previous;
+
+  always_ff @(posedge root_clk) begin
+    record_read_previous <= ram_ce & ~ram_we;
+    if (~reset) begin
+      assert (!(read_pending && read_written && !record_read_previous))
+        else $error("parser: record RAM output taken without its read in the cycle before");
+      assert (read_pending == record_read_previous)
+        else $error("parser: a record RAM read was not followed by its take");
+    end
+  end
+`endif
+
+  // CLOCK DEMAND
+  assign busy = check_valid | out_valid | write_pending;
 
 endmodule

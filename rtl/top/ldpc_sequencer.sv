@@ -4,6 +4,7 @@ module ldpc_sequencer
 (
   input  logic              clk,
   input  logic              reset,
+  input  logic              scan_en,
 
   // CONFIGURATION ON CFG_CLK
   input  logic              arm_level,
@@ -72,9 +73,19 @@ module ldpc_sequencer
   end
 
   // CONFIGURATION COPY
+  // The copy is taken at ARM alone. An abort flush would load a configuration written for the
+  // next PPDU, so the flush stays out of this enable.
   logic [15:0] shorten;
+  logic        copy_clk;
 
-  always_ff @(posedge clk) begin
+  ldpc_clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (arm_pulse | reset),
+    .test_enable (scan_en),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
     if (reset) begin
       ctl_code <= 4'd0;
       ctl_max_iter <= 3'd6;
@@ -84,7 +95,7 @@ module ldpc_sequencer
       psdu_len <= 21'd0;
       sta_addr <= 48'd0;
       ppdu_time <= 16'd0;
-    end else if (arm_pulse) begin
+    end else begin
       ctl_code <= cfg_code;
       ctl_max_iter <= cfg_max_iter;
       ctl_early_stop <= cfg_early_stop;
@@ -112,14 +123,25 @@ module ldpc_sequencer
 
   // SHORTENING SPLIT
   // Restoring division of the shortening bits by the codeword count, one quotient bit a cycle.
+  // An abort flush clocks the divider after it has finished. The count then stays at zero, and
+  // the quotient and remainder it shifts are loaded again at the next ARM before the drain
+  // reads them.
   logic [4:0]  divide_steps;
   logic [13:0] remainder;
   logic [15:0] quotient;
   logic [14:0] trial;
+  logic        divide_clk;
 
   assign trial = {remainder, quotient[15]};
 
-  always_ff @(posedge clk) begin
+  ldpc_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      ((divide_steps != 5'd0) | reset | flush),
+    .test_enable (scan_en),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (reset) begin
       divide_steps <= 5'd0;
       setup_done <= 1'b0;
@@ -130,8 +152,10 @@ module ldpc_sequencer
       setup_done <= 1'b0;
       remainder <= 14'd0;
       quotient <= shorten;
-    end else if (divide_steps != 5'd0) begin
-      divide_steps <= divide_steps - 5'd1;
+    end else begin
+      if (divide_steps != 5'd0) begin
+        divide_steps <= divide_steps - 5'd1;
+      end
       if (trial >= {1'b0, cw_count}) begin
         remainder <= 14'(trial - {1'b0, cw_count});
         quotient <= {quotient[14:0], 1'b1};

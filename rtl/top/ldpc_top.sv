@@ -168,6 +168,7 @@ module ldpc_top (
     .clk            (clk_cfg),
     .reset          (cfg_reset),
     .core_reset     (core_reset_cfg),
+    .scan_en        (scan_en),
     .s_axil_awaddr  (s_axil_awaddr),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
@@ -234,6 +235,7 @@ module ldpc_top (
   ldpc_sequencer u_sequencer (
     .clk            (clk_core),
     .reset          (reset),
+    .scan_en        (scan_en),
     .arm_level      (arm_level),
     .cfg_code       (cfg_code),
     .cfg_max_iter   (cfg_max_iter),
@@ -266,6 +268,42 @@ module ldpc_top (
     .shorten_base   (shorten_base),
     .shorten_extra  (shorten_extra),
     .quota          (quota)
+  );
+
+  // CLOCK GATES
+  // The data path clock runs from the collect to the parser while a PPDU is armed and its last
+  // word has not yet left the parser, and while an engine beat, a skid entry or a filled slot is
+  // pending. The stream clock runs while a word or a close request comes in and while a beat
+  // waits on TREADY. Everything else on core_clk is either ungated or has a gate of its own.
+  logic clock_on;
+  logic collect_pending;
+  logic drain_busy;
+  logic gearbox_busy;
+  logic descrambler_busy;
+  logic parser_busy;
+  logic stream_pending;
+  logic data_enable;
+  logic stream_enable;
+  logic clk_data;
+  logic clk_stream;
+
+  assign clock_on = reset | flush;
+  assign data_enable = clock_on | lane_end | running | collect_pending | drain_busy | gearbox_busy |
+                       descrambler_busy | parser_busy;
+  assign stream_enable = clock_on | stream_pending;
+
+  ldpc_clock_gate #(.DRIVE(5)) u_data_gate (
+    .clk         (clk_core),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_data)
+  );
+
+  ldpc_clock_gate u_stream_gate (
+    .clk         (clk_core),
+    .enable      (stream_enable),
+    .test_enable (scan_en),
+    .gated_clk   (clk_stream)
   );
 
   // ENGINES
@@ -366,7 +404,7 @@ module ldpc_top (
   // The top's own chains are stitched in the layout flow.
   logic unused_scan_in;
 
-  assign unused_scan_in = ^{scan_in[3:0], scan_en};
+  assign unused_scan_in = ^scan_in[3:0];
   assign scan_out[3:0] = 4'b0;
 
   // REORDER BUFFER
@@ -383,12 +421,15 @@ module ldpc_top (
   logic [3:0]       head_slot;
 
   ldpc_collect u_collect (
-    .clk            (clk_core),
+    .clk            (clk_data),
+    .root_clk       (clk_core),
+    .scan_en        (scan_en),
     .reset          (reset),
     .arm            (arm),
     .flush          (flush),
     .accepting      (accepting),
     .quota          (quota),
+    .pending        (collect_pending),
     .dec_data       (dec_data),
     .dec_valid      (dec_valid),
     .dec_last       (dec_last),
@@ -408,23 +449,27 @@ module ldpc_top (
   );
 
   ldpc_ram_2p_128x64 u_reorder0 (
-    .clk     (clk_core),
-    .rd_en   (reorder_rd_en[0]),
-    .rd_addr (reorder_rd_addr[0]),
-    .rd_data (reorder_rd_data[0]),
-    .wr_en   (reorder_wr_en[0]),
-    .wr_addr (reorder_wr_addr[0]),
-    .wr_data (reorder_wr_data[0])
+    .clk      (clk_data),
+    .clock_on (clock_on),
+    .scan_en  (scan_en),
+    .rd_en    (reorder_rd_en[0]),
+    .rd_addr  (reorder_rd_addr[0]),
+    .rd_data  (reorder_rd_data[0]),
+    .wr_en    (reorder_wr_en[0]),
+    .wr_addr  (reorder_wr_addr[0]),
+    .wr_data  (reorder_wr_data[0])
   );
 
   ldpc_ram_2p_128x64 u_reorder1 (
-    .clk     (clk_core),
-    .rd_en   (reorder_rd_en[1]),
-    .rd_addr (reorder_rd_addr[1]),
-    .rd_data (reorder_rd_data[1]),
-    .wr_en   (reorder_wr_en[1]),
-    .wr_addr (reorder_wr_addr[1]),
-    .wr_data (reorder_wr_data[1])
+    .clk      (clk_data),
+    .clock_on (clock_on),
+    .scan_en  (scan_en),
+    .rd_en    (reorder_rd_en[1]),
+    .rd_addr  (reorder_rd_addr[1]),
+    .rd_data  (reorder_rd_data[1]),
+    .wr_en    (reorder_wr_en[1]),
+    .wr_addr  (reorder_wr_addr[1]),
+    .wr_data  (reorder_wr_data[1])
   );
 
   // DATA PATH TO THE STREAM
@@ -450,8 +495,11 @@ module ldpc_top (
   assign pipe_clear = arm | lane_end | ctl_abort;
 
   ldpc_drain u_drain (
-    .clk            (clk_core),
+    .clk            (clk_data),
+    .root_clk       (clk_core),
+    .scan_en        (scan_en),
     .reset          (reset),
+    .flush          (flush),
     .clear          (pipe_clear),
     .start          (running & setup_done),
     .run            (run),
@@ -473,12 +521,16 @@ module ldpc_top (
     .out_bits       (beat_bits),
     .out_flag       (beat_flag),
     .out_end        (beat_end),
-    .done           (drain_done)
+    .done           (drain_done),
+    .busy           (drain_busy)
   );
 
   ldpc_gearbox u_gearbox (
-    .clk       (clk_core),
+    .clk       (clk_data),
+    .root_clk  (clk_core),
+    .scan_en   (scan_en),
     .reset     (reset),
+    .flush     (flush),
     .clear     (pipe_clear),
     .run       (run),
     .in_valid  (beat_valid),
@@ -490,12 +542,16 @@ module ldpc_top (
     .out_valid (data_valid),
     .out_word  (data_word),
     .out_flags (data_flags),
-    .out_end   (data_end)
+    .out_end   (data_end),
+    .busy      (gearbox_busy)
   );
 
   ldpc_descrambler u_descrambler (
-    .clk          (clk_core),
+    .clk          (clk_data),
+    .root_clk     (clk_core),
+    .scan_en      (scan_en),
     .reset        (reset),
+    .flush        (flush),
     .clear        (pipe_clear),
     .run          (run),
     .in_valid     (data_valid),
@@ -506,7 +562,8 @@ module ldpc_top (
     .out_word     (psdu_word),
     .out_flags    (psdu_flags),
     .out_end      (psdu_end),
-    .service_flag (service_flag)
+    .service_flag (service_flag),
+    .busy         (descrambler_busy)
   );
 
   // PARSER AND RECORDS
@@ -529,8 +586,11 @@ module ldpc_top (
 
   // An abort leaves the parser's output alone so that the word that closes the packet goes out.
   ldpc_parser u_parser (
-    .clk                (clk_core),
+    .clk                (clk_data),
+    .root_clk           (clk_core),
+    .scan_en            (scan_en),
     .reset              (reset),
+    .flush              (flush),
     .arm                (arm),
     .clear              (arm | lane_end),
     .run                (run),
@@ -564,16 +624,21 @@ module ldpc_top (
     .rec_count          (rec_count),
     .crc_errors         (crc_errors),
     .pad_count          (pad_count),
-    .rec_overflow       (rec_overflow)
+    .rec_overflow       (rec_overflow),
+    .busy               (parser_busy)
   );
 
+  // The record RAM stays on core_clk, because software reads records after the PSDU and during
+  // sleep. Its wrapper gates it by access.
   ldpc_ram_sp_256x32 u_records (
-    .clk   (clk_core),
-    .ce    (record_ce),
-    .we    (record_we),
-    .addr  (record_addr),
-    .wdata (record_wdata),
-    .rdata (record_rdata)
+    .clk      (clk_core),
+    .clock_on (clock_on),
+    .scan_en  (scan_en),
+    .ce       (record_ce),
+    .we       (record_we),
+    .addr     (record_addr),
+    .wdata    (record_wdata),
+    .rdata    (record_rdata)
   );
 
   // ABORT AND SLEEP
@@ -600,7 +665,9 @@ module ldpc_top (
   logic error_end;
 
   ldpc_axis u_axis (
-    .clk           (clk_core),
+    .clk           (clk_stream),
+    .root_clk      (clk_core),
+    .scan_en       (scan_en),
     .reset         (reset),
     .close_request (arm | lane_end),
     .aborted       (rx_abort),
@@ -618,7 +685,8 @@ module ldpc_top (
     .m_axis_tvalid (m_axis_tvalid),
     .m_axis_tready (m_axis_tready),
     .busy          (stream_busy),
-    .error_end     (error_end)
+    .error_end     (error_end),
+    .pending       (stream_pending)
   );
 
   // STATUS
