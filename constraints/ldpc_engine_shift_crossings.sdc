@@ -12,6 +12,8 @@ set first_stages [get_cells -quiet [list ${engine_scope}*u_fifo.u_write_pointer_
 set_false_path -hold -to $first_stages
 
 set fifo_words [get_cells -quiet ${engine_scope}*u_fifo.mem*]
-set word_readers [get_pins -quiet ${engine_scope}*u_loader.queue*/D]
-# A FIFO word reaches the core side only at the D pins of the loader's queue, scan flops that take SI in shift.
+set word_readers [get_pins -quiet [list ${engine_scope}*u_loader.queue*/D ${engine_scope}*u_loader.awake*/D ${engine_scope}*u_fifo.read_bin*/D ${engine_scope}*u_fifo.read_gray*/D ${engine_scope}*u_fifo.discard*/D]]
+# A FIFO word reaches the core side only at the D pins of the loader's queue and, through the
+# head entry's marker bits, of the loader's wake flag and the read side's pointers. All are scan
+# flops that take SI in shift.
 set_false_path -hold -from $fifo_words -to $word_readers
