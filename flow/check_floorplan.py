@@ -11,7 +11,7 @@ from pathlib import Path
 
 # Utilization windows on the plan's basis (cells over the core less the macros), by stage.
 # Placement leaves a fifth for the tree and hold repair below the routed 53%.
-UTILIZATION = {"placed": (40.0, 53.0), "routed": (51.0, 55.0)}
+UTILIZATION = {"placed": (40.0, 53.0), "routed": (45.0, 53.0)}
 PASS_THROUGH = ("BUF", "INV", "HB")
 
 

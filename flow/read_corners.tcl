@@ -17,7 +17,7 @@ foreach lef $::env(REPAIR_LEFS) {
 }
 
 source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*}
+set_dont_use {DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7* ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL}
 set repair_only_cells {*_ASAP7_75t_SL}
 set_dont_use $repair_only_cells
 
