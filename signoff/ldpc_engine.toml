@@ -102,3 +102,15 @@ gds = "build/ldpc_engine/final.gds"
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the lane_clk flops to the core_clk flops; transparent while scan_clk is low, so the chain holds across the two clock trees in shift"
+
+# POWER GOALS
+# Release 1.1 gates the clocks; both goals count from the 1.0 engine on the same workload
+# (95.0 mW, of which 17.39 mW outside the macros).
+[[goal]]
+figure = "power_mw"
+max = 80.75
+
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 17.39
