@@ -45,6 +45,7 @@ module ldpc_loader
   // and dropped here. An entry with a marker stays at the FIFO head and wakes the loader, which
   // then runs until the codeword's last word, queue included, is in the bank.
   logic loader_clk;
+  logic open;                                        // a codeword is loading
   logic awake;
   logic entry_marked;
   logic idle;
@@ -70,13 +71,18 @@ module ldpc_loader
   );
 
   // INPUT QUEUE
-  // Two entries, so that the FIFO handshake depends on a register only.
+  // Two entries deep.
   logic [LANE_ENTRY_WIDTH-1:0] queue [2];
   logic [1:0]                  queue_valid;
   logic                        pop;
 
-  assign entry_ready = awake ? !queue_valid[1] : !entry_marked;
-  assign push        = entry_valid && awake && !queue_valid[1];
+  // Outside a codeword an unmarked entry is dropped here even while the loader is awake, so that
+  // lane data between codewords lets it sleep.
+  logic drop;
+
+  assign drop        = !entry_marked && (!awake || (!open && queue_valid == 2'b00));
+  assign entry_ready = drop || (awake && !queue_valid[1]);
+  assign push        = entry_valid && awake && !drop && !queue_valid[1];
 
   always_ff @(posedge loader_clk) begin
     if (clear || lane_drop) begin
@@ -117,7 +123,6 @@ module ldpc_loader
   assign mark_fall   = queue[0][LANE_ENTRY_WIDTH-1];
 
   // CODEWORD STATE
-  logic                      open;                  // a codeword is loading
   logic                      writing;               // a finished column is being written out
   logic [1:0]                offset;                // next LLR of the head entry
   logic                      marker_done;           // the marker at offset has been handled
