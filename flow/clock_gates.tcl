@@ -151,34 +151,56 @@ proc branch_pins {net} {
     return $pins
 }
 
+# A gate behind another gate's tree belongs to that gate's branch.
+proc gate_is_nested {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        if {![string match BUF* $master] && ![string match INV* $master]} { return 0 }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 proc branch_arrival {net corner} {
     set arrivals [lmap pin [branch_pins $net] { pin_arrival [get_pins $pin] $corner }]
     expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
 }
 
-proc balance_branches {drivers {tolerance 12.0} {cell BUFx2_ASAP7_75t_L}} {
-    set block [ord::get_db_block]
+proc balance_branches {drivers {tolerance 10.0} {cell BUFx2_ASAP7_75t_L} {step 20.0}} {
     set added 0
-    for {set round 0} {$round < 8} {incr round} {
+    set target ""
+    for {set round 0} {$round < 10} {incr round} {
         estimate_parasitics -placement
         set arrivals {}
         foreach driver $drivers {
             set net [[$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
             dict set arrivals $driver [branch_arrival $net ss]
         }
-        set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
+        # The target is the latest branch before any delay goes in, so that an overshoot does not
+        # move it.
+        if {$target eq ""} { set target [tcl::mathfunc::max {*}[dict values $arrivals]] }
+        set earliest [tcl::mathfunc::min {*}[dict values $arrivals]]
         set moved 0
         dict for {driver arrival} $arrivals {
-            if {$latest - $arrival <= $tolerance} continue
+            set gap [expr {$target - $arrival}]
+            if {$gap <= $tolerance} continue
             set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
             lassign [$driver getLocation] x y
-            insert_buffer -buffer_cell $cell -load_pins [get_pins "[$driver getName]/$input"] \
-                -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                -buffer_name "[$driver getName]_balance" -net_name "[$driver getName]_balance"
+            set count [expr {max(1, int($gap / $step))}]
+            for {set index 0} {$index < $count} {incr index} {
+                insert_buffer -buffer_cell $cell -load_pins [get_pins "[$driver getName]/$input"] \
+                    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+                    -buffer_name "[$driver getName]_balance" -net_name "[$driver getName]_balance"
+                incr added
+            }
             incr moved
-            incr added
         }
-        puts [format "clock gates: balance round %d, latest branch %.1f ps at SS, %d branches delayed" $round $latest $moved]
+        puts [format "clock gates: balance round %d, target %.1f ps at SS, earliest branch %.1f ps, latest %.1f ps, %d branches delayed" \
+            $round $target $earliest [tcl::mathfunc::max {*}[dict values $arrivals]] $moved]
         if {$moved == 0} break
         detailed_placement
     }

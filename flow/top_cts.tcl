@@ -23,24 +23,11 @@ source flow/top_clock.tcl
 # Clock wires are estimated as M5, as in the engine.
 set_wire_rc -clock -layer M5
 
-# MACRO CLOCK PINS
-# The SRAM clock pins leave the core_clk net before the tree is built and join the register
-# tree afterwards, so that the tree builder does not give them an earlier macro tree.
+# CLOCK NETS
 set core_mux [port_mux core_clk]
 set config_mux [port_mux cfg_clk]
 set core_net [output_net $core_mux]
 set config_net [output_net $config_mux]
-set macro_clock_pins {}
-foreach net [list $core_net $config_net] {
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[[$inst getMaster] isBlock] && ![string match u_engine* [$inst getName]]} { lappend macro_clock_pins [list $iterm $net] }
-    }
-}
-foreach entry $macro_clock_pins {
-    [lindex $entry 0] disconnect
-}
-puts "top cts: [llength $macro_clock_pins] macro clock pins taken off the register nets"
 
 # CORE TRUNK
 # core_clk passes the core clock mux beside its pin, so that the engines take scan_clk through
@@ -77,6 +64,26 @@ set root [placed_buffer $trunk_root_cell -net [$core_net getName] -location [lis
 set trunk_buffers [list $root]
 set top_root [placed_buffer $trunk_split_cell -load_pins $top_sinks -location [list [expr {$pin_x + 2.0}] [expr {$pin_y - 9.0}]] \
     -buffer_name core_clk_top -net_name core_clk_top_tree]
+
+# CLOCK GATES AND UNGATED REGISTERS
+# The top's gates are placed by the shared script. The registers that no gate holds hang from
+# buffers of their own, each at the centre of its group, so that they form branches to balance
+# like the gates.
+source flow/clock_gates.tcl
+place_clock_gates $block
+set free_sinks {}
+foreach iterm [[output_net $top_root] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend free_sinks $iterm
+}
+# They span the whole strip, so they are split by region like a large gate.
+set free_roots {}
+foreach part [split_sinks $free_sinks 120] {
+    lassign [centre_of_sinks $part] free_x free_y
+    lappend free_roots [placed_buffer BUFx4_ASAP7_75t_L -load_pins [get_pins [lmap iterm $part { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]] \
+        -location [list [um $free_x] [um $free_y]] -buffer_name core_clk_ungated -net_name core_clk_ungated]
+}
 
 set engine_x {}
 for {set lane 0} {$lane < 4} {incr lane} {
@@ -123,72 +130,10 @@ foreach buffer $trunk_buffers {
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set core_tree [output_net $top_root]
 estimate_parasitics -placement
-clock_tree_synthesis -clk_nets [list [$core_tree getName] [$config_net getName]] \
+clock_tree_synthesis -clk_nets [list [$core_tree getName] [$config_net getName] {*}[lmap free_root $free_roots { [output_net $free_root] getName }] {*}[gated_clock_nets $block]] \
     -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_L -sink_clustering_size 24 \
     -sink_clustering_max_diameter 40 -apply_ndr none {*}$::env(CTS_ARGS)
 
-# MACRO CLOCK BUFFERS
-# Each SRAM gets a buffer of its own for its clock pins, driven from the net above the register
-# leaf nearest to it, so that it is clocked with the registers without slowing their leaf.
-proc tree_leaves {root} {
-    set leaves {}
-    set nets [list $root]
-    while {[llength $nets]} {
-        set net [lindex $nets 0]
-        set nets [lrange $nets 1 end]
-        foreach iterm [$net getITerms] {
-            if {![$iterm isInputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[string match BUF* $master] || [string match INV* $master]} {
-                lappend nets [output_net $inst]
-            } elseif {[$net getFirstOutput] ne "NULL"} {
-                set driver [[$net getFirstOutput] getInst]
-                dict set leaves [$driver getName] [centre_of $driver]
-            }
-        }
-    }
-    return $leaves
-}
-
-set macro_buffer_master [$db findMaster BUFx12f_ASAP7_75t_L]
-set macro_pins {}
-foreach entry $macro_clock_pins {
-    lassign $entry iterm root
-    if {$root eq $core_net} { set root $core_tree }
-    dict lappend macro_pins [[$iterm getInst] getName] $iterm
-    dict set macro_roots [[$iterm getInst] getName] $root
-}
-set macro_buffers {}
-set count 0
-dict for {macro iterms} $macro_pins {
-    lassign [centre_of [lindex $iterms 0]] x y
-    set best ""
-    set best_distance inf
-    dict for {name place} [tree_leaves [dict get $macro_roots $macro]] {
-        set distance [expr {abs([lindex $place 0] - $x) + abs([lindex $place 1] - $y)}]
-        if {$distance < $best_distance} {
-            set best $name
-            set best_distance $distance
-        }
-    }
-    set leaf [$block findInst $best]
-    set parent [[$leaf findITerm A] getNet]
-    set buffer [odb::dbInst_create $block $macro_buffer_master top_clk_macro_buffer_$count]
-    set net [odb::dbNet_create $block top_clk_macro_$count]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm connect $net
-    }
-    lassign [$leaf getLocation] leaf_x leaf_y
-    $buffer setLocation $leaf_x $leaf_y
-    $buffer setPlacementStatus PLACED
-    lappend macro_buffers $buffer
-    puts "top cts: $macro on [$buffer getName], beside leaf $best under [$parent getName]"
-    incr count
-}
 add_global_connection -net VDD -pin_pattern {^VDD$} -power
 add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
@@ -196,6 +141,19 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_figures "tree"
+
+# GATED BRANCHES
+# Only the core_clk gates are balanced, and a gate behind another gate (a reorder macro's) counts
+# with its parent's branch. The one cfg_clk gate holds 32 configuration bits at
+# half the core rate, whose paths the tree repair times like any other.
+set core_branches $free_roots
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set clocks [lmap clock [get_property [get_pins [$inst getName]/CLK] clocks] { get_full_name $clock }]
+    if {"core_clk" in $clocks && ![gate_is_nested $inst]} { lappend core_branches $inst }
+}
+puts "top cts: [balance_branches $core_branches] delay buffers ahead of the gated branches"
+report_clock_figures "branches"
 
 # DELAY TO THE ENGINES
 # The top's registers would see core_clk long before the engines' registers, whose insertion
@@ -210,8 +168,9 @@ set chain_cell BUFx4_ASAP7_75t_L
 
 proc worst_gap {gaps} { tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }] }
 
-proc lengthen_chain {driver name target_proc} {
+proc lengthen_chain {driver name target_proc {cell ""}} {
     global chain_cell
+    if {$cell eq ""} { set cell $chain_cell }
     set chain {}
     lassign [$driver getLocation] x y
     set steps {}
@@ -225,7 +184,7 @@ proc lengthen_chain {driver name target_proc} {
             break
         }
         if {[llength $chain] >= 40} { error "top cts: $name chain needs over 40 buffers, [join $gaps /] ps short" }
-        set buffer [placed_buffer $chain_cell -net [[output_net $driver] getName] \
+        set buffer [placed_buffer $cell -net [[output_net $driver] getName] \
             -location [list [um [expr {$x + ([llength $chain] % 8) * [dbu 1.0]}]] [um [expr {$y - ([llength $chain] / 8) * [dbu 0.27]}]]] \
             -buffer_name ${name}_delay -net_name ${name}_delay]
         lappend chain $buffer
@@ -242,10 +201,28 @@ proc engine_gap {corner} {
     expr {[mean [lmap entry [engine_arrivals $corner] {lindex $entry 1}]] - [register_arrival core_clk $corner]}
 }
 set core_chain [lengthen_chain $top_root core_clk_top {list [engine_gap ss] [engine_gap ff]}]
+
+# The gated branches can leave the top's registers later than the engines' instead. The engine
+# trunk then gets a buffer of its own after the root, ahead of the two split buffers, and a chain
+# behind it.
+set engine_chain {}
+if {[engine_gap ss] < -5.0 && [engine_gap ff] < -5.0} {
+    set west [$block findInst [lindex [lmap buffer $trunk_buffers { $buffer getName }] 1]]
+    set east [$block findInst [lindex [lmap buffer $trunk_buffers { $buffer getName }] 2]]
+    lassign [$root getLocation] root_x root_y
+    unset_dont_touch [get_cells [list [$west getName] [$east getName]]]
+    set engine_root [placed_buffer BUFx12f_ASAP7_75t_L -load_pins [get_pins [list [$west getName]/A [$east getName]/A]] \
+        -location [list [um $root_x] [um [expr {$root_y - [dbu 3.0]}]]] -buffer_name core_clk_engines -net_name core_clk_engines]
+    set_dont_touch [get_cells [list [$west getName] [$east getName]]]
+    set engine_chain [concat [list $engine_root] [lengthen_chain $engine_root core_clk_engines {list [expr {-[engine_gap ss]}] [expr {-[engine_gap ff]}]} BUFx12f_ASAP7_75t_L]]
+    if {![llength $core_chain]} {
+        set core_chain [lengthen_chain $top_root core_clk_top {list [engine_gap ss] [engine_gap ff]}]
+    }
+}
 set config_chain [lengthen_chain $config_mux cfg_clk_top \
     {lmap corner {ss ff} {expr {[register_arrival core_clk $corner] - [register_arrival cfg_clk $corner]}}}]
-set_dont_touch [get_cells [lmap buffer [concat [list $top_root] $core_chain $config_chain $macro_buffers] { $buffer getName }]]
-puts "top cts: [llength $core_chain] buffers delay core_clk at the top, [llength $config_chain] delay cfg_clk"
+set_dont_touch [get_cells [lmap buffer [concat [list $top_root] $free_roots $core_chain $engine_chain $config_chain] { $buffer getName }]]
+puts "top cts: [llength $core_chain] buffers delay core_clk at the top, [llength $engine_chain] the engine trunk, [llength $config_chain] cfg_clk"
 report_clock_figures "balanced"
 
 source flow/tree_repair.tcl

@@ -56,12 +56,33 @@ proc balance_chain {driver sample name clock gaps_script} {
 set core_root [chain_buffers {^core_clk_top\d+$}]
 set core_chain [chain_buffers {^core_clk_top_delay\d+$}]
 set config_chain [chain_buffers {^cfg_clk_top_delay\d+$}]
-if {[llength $core_root] != 1 || ![llength $core_chain] || ![llength $config_chain]} {
-    error "top eco: no core_clk_top buffer or delay chains"
+if {[llength $core_root] != 1 || ![llength $config_chain]} {
+    error "top eco: no core_clk_top buffer or cfg_clk delay chain"
 }
 global_route -start_incremental
-set added [balance_chain $core_root [lindex $core_chain 0] core_clk_top core_clk \
-    {lmap corner {ss ff} { expr {[mean [lmap entry [engine_arrivals $corner] {lindex $entry 1}]] - [register_arrival core_clk $corner]} }}]
+
+# Where the tree left the top's core_clk with no chain (the engine trunk was delayed instead), a
+# first chain buffer goes in when the top's registers are early at both corners, and serves as
+# the sample for the rest.
+proc core_gaps {} {
+    lmap corner {ss ff} { expr {[mean [lmap entry [engine_arrivals $corner] {lindex $entry 1}]] - [register_arrival core_clk $corner]} }
+}
+if {![llength $core_chain] && [tcl::mathfunc::min {*}[core_gaps]] > 5.0} {
+    unset_dont_touch [get_cells [[lindex $core_root 0] getName]]
+    unset_dont_touch [get_nets [[output_net [lindex $core_root 0]] getName]]
+    lassign [[lindex $core_root 0] getLocation] x y
+    set core_chain [list [placed_buffer BUFx4_ASAP7_75t_L -net [[output_net [lindex $core_root 0]] getName] \
+        -location [list [um $x] [expr {[um $y] - 0.27}]] -buffer_name core_clk_top_delay -net_name core_clk_top_delay]]
+    set_dont_touch [get_cells [lmap buffer [concat $core_root $core_chain] { $buffer getName }]]
+    set_dont_touch [get_nets [lmap buffer [concat $core_root $core_chain] { [output_net $buffer] getName }]]
+    detailed_placement
+    estimate_parasitics -placement
+    puts "top eco: first core_clk_top chain buffer added"
+}
+set added 0
+if {[llength $core_chain]} {
+    set added [balance_chain $core_root [lindex $core_chain 0] core_clk_top core_clk {core_gaps}]
+}
 if {$added} {
     detailed_placement
     estimate_parasitics -placement
