@@ -82,3 +82,9 @@ reason = "the scan flops are swapped in after the floorplan and the chains stitc
 synth = "build/ldpc_top/synth.v"
 def = "build/ldpc_top/final.def"
 gds = "build/ldpc_top/final.gds"
+
+# POWER GOALS
+# Release 1.1 gates the clocks; the goal counts from the 1.0 top on the same workload (402.9 mW).
+[[goal]]
+figure = "power_mw"
+max = 342.46
