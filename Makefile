@@ -597,6 +597,27 @@ check-sync-stages-top: $(TOP_NETLIST) tests/netlist/sync_stages.py tests/netlist
 	python3 tests/netlist/sync_stages.py --level ldpc_top --netlist $(TOP_NETLIST) --sdc constraints/ldpc_top_shift.sdc --no-stages \
 	--blocks ldpc_engine --rtl $(TOP_RTL) --lef $(CELL_LEFS) $(REPAIR_LEFS) $(TOP_LEFS)
 
+# CLOCK GATE DUTY
+# Each clock gate's duty: in the top bench's workload and abort runs from an RTL simulation with a
+# probe that counts the edges each gate passes, and in the engine's workload from the activity of
+# the engine's sign-off run on its final netlist. A run that does not pass fails the target.
+GATE_DUTY := $(BUILD)/gate_duty
+GATE_DUTY_RUNS := workload abort
+ENGINE_SIGNOFF_RUN ?= $(BUILD)/signoff/ldpc_engine
+.PHONY: gate-duty
+
+$(GATE_DUTY)/%.log: $(TOP_RTL) tests/power/gate_duty_probe.sv $(OWN_CELLS)
+	@mkdir -p $(GATE_DUTY)
+	$(GATE_SIMULATE) $(TOP_RTL) tb/top/*.sv tb/engine/ldpc_lane_driver.sv tests/power/gate_duty_probe.sv $(OWN_CELLS) \
+	$(TOP_MODELS) --top ldpc_top_tb --top gate_duty_probe +test=$* +period_ns=1 > $@.part 2>&1 || (tail -5 $@.part; exit 1)
+	mv $@.part $@
+
+gate-duty: $(addprefix $(GATE_DUTY)/,$(GATE_DUTY_RUNS:=.log)) flow/gate_duty.py
+	python3 flow/gate_duty.py --edges $(foreach run,$(GATE_DUTY_RUNS),$(run)=$(GATE_DUTY)/$(run).log) > $(GATE_DUTY)/top_runs.txt; \
+	status=$$?; cat $(GATE_DUTY)/top_runs.txt; [ $$status -eq 0 ]
+	python3 flow/gate_duty.py --activity $(ENGINE_SIGNOFF_RUN)/activity/activity.tcl --netlist $(ENGINE_SIGNOFF_RUN)/layout/final.v \
+	--title "the engine's workload" > $(GATE_DUTY)/engine_workload.txt; status=$$?; cat $(GATE_DUTY)/engine_workload.txt; [ $$status -eq 0 ]
+
 # LANE AND CLOCK REPORT
 # The two levels' clock and lane reports of the routed layouts, as one record under runs/.
 .PHONY: clock-lane-report

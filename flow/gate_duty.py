@@ -79,14 +79,70 @@ def rtl_gate(name):
         .replace(".g_x3.u_icg", "").replace(".g_x4.u_icg", "").replace(".g_x5.u_icg", "")
 
 
+EDGES = re.compile(r"^GATE EDGES (.+): (\d+)$")
+
+
+def read_edges(path):
+    """Edge counts of a simulation with the gate probe, and whether the run passed."""
+    counts, passed = {}, False
+    with open(path) as handle:
+        for line in handle:
+            match = EDGES.match(line.strip())
+            if match:
+                counts[match.group(1)] = int(match.group(2))
+            passed = passed or line.strip() == "BENCH PASS"
+    if not passed:
+        raise Unreadable(f"{path}: the run did not end with BENCH PASS")
+    if not counts.get("core_clk"):
+        raise Unreadable(f"{path}: no core_clk edge count")
+    if len(counts) < 2:
+        raise Unreadable(f"{path}: no gate edge count")
+    return counts
+
+
+def edges_table(runs):
+    """Duty of each probed gate in each run; engine gates as the mean of the four engines."""
+    tables = {}
+    for name, path in runs:
+        counts = read_edges(path)
+        cycles = counts.pop("core_clk")
+        merged = defaultdict(list)
+        for gate, edges in counts.items():
+            merged[re.sub(r"^engine \d ", "engine ", gate)].append(100.0 * edges / cycles)
+        tables[name] = ({gate: sum(duties) / len(duties) for gate, duties in merged.items()}, cycles)
+    gates = list(next(iter(tables.values()))[0])
+    for name, (duties, _) in tables.items():
+        if list(duties) != gates:
+            raise Unreadable(f"run {name} probed other gates")
+    header = "".join(f" {name + ' %':>14}" for name in tables)
+    print(f"{'gate':44}{header}")
+    for gate in gates:
+        print(f"{gate:44}" + "".join(f" {tables[name][0][gate]:14.1f}" for name in tables))
+    print("cycles" + " " * 38 + "".join(f" {cycles:14d}" for _, cycles in tables.values()))
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--activity", required=True, help="activity file of the sign-off power check")
-    parser.add_argument("--netlist", required=True, help="final netlist of the same run")
+    parser.add_argument("--edges", nargs="+", metavar="RUN=LOG",
+                        help="simulation logs with the gate probe's edge counts, in place of activity")
+    parser.add_argument("--activity", help="activity file of the sign-off power check")
+    parser.add_argument("--netlist", help="final netlist of the same run")
     parser.add_argument("--clock", default="core_clk", help="port whose rate is one cycle")
     parser.add_argument("--scope", default="", help="instance path in front of the netlist's names")
     parser.add_argument("--title", default="workload")
     args = parser.parse_args()
+    if args.edges:
+        try:
+            runs = [entry.split("=", 1) for entry in args.edges]
+            if any(len(run) != 2 for run in runs):
+                raise Unreadable("each --edges entry must be RUN=LOG")
+            edges_table(runs)
+        except (OSError, Unreadable) as error:
+            print(f"FAIL gate duty: {error}")
+            return 1
+        return 0
+    if not args.activity or not args.netlist:
+        parser.error("--activity and --netlist, or --edges")
     try:
         rates = read_activity(args.activity)
         gates, readers = read_netlist(args.netlist)
