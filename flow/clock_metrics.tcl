@@ -34,6 +34,9 @@ if {[llength $values]} {
     puts [format "clock core_clk %s: %d sinks, insertion %.1f to %.1f ps" $corner [llength $values] \
         [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
     set insertion [tcl::mathfunc::max {*}$values]
+    set ordered [lsort -real -stride 2 -index 1 $core]
+    foreach {pin value} [lrange $ordered 0 9] { puts [format "early sink %s %.1f ps" $pin $value] }
+    foreach {pin value} [lrange $ordered end-9 end] { puts [format "late sink %s %.1f ps" $pin $value] }
 } else {
     set insertion ""
 }

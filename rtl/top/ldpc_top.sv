@@ -448,8 +448,10 @@ module ldpc_top (
     .cw_dropped     (cw_dropped)
   );
 
+  // The reorder macros' port gates take the ungated clock. Their accesses come only while the
+  // data path gate is open, and one gate below the root keeps the macro pins with the registers.
   ldpc_ram_2p_128x64 u_reorder0 (
-    .clk      (clk_data),
+    .clk      (clk_core),
     .clock_on (clock_on),
     .scan_en  (scan_en),
     .rd_en    (reorder_rd_en[0]),
@@ -461,7 +463,7 @@ module ldpc_top (
   );
 
   ldpc_ram_2p_128x64 u_reorder1 (
-    .clk      (clk_data),
+    .clk      (clk_core),
     .clock_on (clock_on),
     .scan_en  (scan_en),
     .rd_en    (reorder_rd_en[1]),
