@@ -194,7 +194,7 @@ proc balance_branches {drivers {tolerance 10.0} {cell BUFx2_ASAP7_75t_L} {step 2
             for {set index 0} {$index < $count} {incr index} {
                 insert_buffer -buffer_cell $cell -load_pins [get_pins "[$driver getName]/$input"] \
                     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-                    -buffer_name "[$driver getName]_balance" -net_name "[$driver getName]_balance"
+                    -buffer_name clock_branch_balance -net_name clock_branch_balance
                 incr added
             }
             incr moved
