@@ -122,7 +122,7 @@ ENGINE_LAYOUT_SCRIPTS := flow/settings.tcl flow/read_corners.tcl flow/reroute.tc
 
 $(ENGINE)/cts.odb $(ENGINE)/routed.odb $(ENGINE)/eco_shift.odb $(ENGINE)/eco.odb $(ENGINE)/final.def: private TOOL_THREADS = $(ROUTE_THREADS)
 
-$(ENGINE)/cts.odb: $(ENGINE)/placed.def $(ENGINE_LAYOUT_SCRIPTS) flow/cts.tcl flow/tree_repair.tcl tools/layout.mk
+$(ENGINE)/cts.odb: $(ENGINE)/placed.def $(ENGINE_LAYOUT_SCRIPTS) flow/cts.tcl flow/clock_gates.tcl flow/tree_repair.tcl tools/layout.mk
 	$(ENGINE_CORNER_SETTINGS) IN=$(ENGINE)/placed.odb OUT=$@ CTS_ARGS="$(CTS_TOOL_ARGS)" \
 	$(LAYOUT) flow/cts.tcl > $(ENGINE)/cts.log 2>&1 || (tail -20 $(ENGINE)/cts.log; exit 1)
 
@@ -244,7 +244,7 @@ TOP_LAYOUT_SCRIPTS := flow/settings.tcl flow/read_corners.tcl flow/top_repair.tc
 
 $(TOP)/cts.odb $(TOP)/routed.odb $(TOP)/eco_shift.odb $(TOP)/eco.odb $(TOP)/final.def: private TOOL_THREADS = $(ROUTE_THREADS)
 
-$(TOP)/cts.odb: $(TOP)/placed.def $(TOP_LAYOUT_SCRIPTS) flow/top_cts.tcl flow/tree_repair.tcl tools/top_layout.mk
+$(TOP)/cts.odb: $(TOP)/placed.def $(TOP_LAYOUT_SCRIPTS) flow/top_cts.tcl flow/clock_gates.tcl flow/tree_repair.tcl tools/top_layout.mk
 	$(TOP_CORNER_SETTINGS) IN=$(TOP)/placed.odb OUT=$@ CTS_ARGS="$(TOP_CTS_TOOL_ARGS)" \
 	$(LAYOUT) flow/top_cts.tcl > $(TOP)/cts.log 2>&1 || (tail -20 $(TOP)/cts.log; exit 1)
 
@@ -309,7 +309,7 @@ include tools/equivalence.mk
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, each level's sign-off run, the routed netlists' equivalence,
-# the hand-off and the own checks. Every step runs, its verdict lines go to a summary with the
+# the hand-off, the own checks and the clock gates' duty. Every step runs, its verdict lines go to a summary with the
 # time it took, and the target fails at the end if any step did. release is the same target.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
@@ -320,7 +320,8 @@ SIGNOFF_STEPS := "$(MAKE) gds-engine engine-views" \
 	"$(MAKE) equivalence-engine EQUIVALENCE_STAGE=final" \
 	"$(MAKE) equivalence-top" \
 	"$(MAKE) own-checks" \
-	"$(MAKE) own-checks-bad-inputs"
+	"$(MAKE) own-checks-bad-inputs" \
+	"$(MAKE) gate-duty"
 .PHONY: signoff release
 signoff:
 	@mkdir -p $(BUILD)/signoff && echo "make signoff at commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with changes')" > $(SIGNOFF_SUMMARY)
@@ -658,7 +659,7 @@ elif grep -qE '$(2)' $(OWN_BAD)/$(1).log; then echo "rejected $(1): $$(grep -m1 
 else echo "FAILED FOR ANOTHER REASON $(1) ($(OWN_BAD)/$(1).log)"; echo $(1) >> $(OWN_BAD)/accepted; fi
 endef
 
-own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS)
+own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS) $(GATE_DUTY)/workload.log
 	@rm -rf $(OWN_BAD) && mkdir -p $(OWN_BAD)
 	$(OWN_MAKE) check-scan-engine > $(OWN_BAD)/good_scan.log 2>&1
 	python3 tests/mutants/netlist_mutant.py --netlist $(ENGINE_NETLIST) --out $(OWN_BAD)/link_cut/ldpc_engine.v \
@@ -703,5 +704,9 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS)
 	$(call expect_failure,sync_meta_read,FAIL unexpected reader D of u_lane.u_fifo.u_hold_sync.meta,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/meta_read/ldpc_engine.v)
 	$(call expect_failure,sync_second_stage_tied,has its SE tied to 1.b0,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/second_stage_tied/ldpc_engine.v)
 	$(call expect_failure,word_reader_tied,FAIL word reader D of u_loader.queue.0..0.* has its SE tied,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/word_reader_tied/ldpc_engine.v)
+	grep -v '^BENCH PASS' $(GATE_DUTY)/workload.log > $(OWN_BAD)/duty_failed_run.log
+	echo 'set "::so::activity(core_clk)" {2e+09 0.5}' > $(OWN_BAD)/duty_no_gates.tcl
+	$(call expect_failure,duty_failed_run,did not end with BENCH PASS,python3 flow/gate_duty.py --edges workload=$(OWN_BAD)/duty_failed_run.log)
+	$(call expect_failure,duty_no_gate_activity,no activity on the output of [0-9]+ gates,python3 flow/gate_duty.py --activity $(OWN_BAD)/duty_no_gates.tcl --netlist $(ENGINE)/final.v)
 	@if [ -f $(OWN_BAD)/accepted ]; then echo "bad inputs accepted: $$(cat $(OWN_BAD)/accepted)"; exit 1; fi
 	@echo "every bad input rejected"
