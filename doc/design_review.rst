@@ -6,7 +6,8 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through it and
 reported the faults they could show. A second review of the top's behaviour
 followed and settled six further cases. One more finding came up when the RTL
-was written, and four more in the review of the change of the clock roots. Every finding is below with its failing case, its severity, the
+was written, four more in the review of the change of the clock roots, and four in the
+review of the clock gating of release 1.1. Every finding is below with its failing case, its severity, the
 fix now in the specification, and the test or run that is to cover it.
 
 Engine bench runs are prefixed ``engine``, top bench runs ``top``.
@@ -294,6 +295,66 @@ the engines. That remark is answered by writing the engine's view with
        the floorplan check look through the mux.
      - ``make check-top-floorplan``, ``make check-clocks-top``
 
+Change review: clock gating (release 1.1)
+=========================================
+
+Release 1.0 had no clock gate, although the plan gates the engines and the
+data path during sleep. The plan's clock gating was reviewed against the
+requirements and the 1.0 run records before the RTL was written, with nothing
+run for the review. It gave four findings, and three lesser points that the
+plan took in: a gate on a macro clock pin is sized and placed beside the pin
+and its delay counted, register-level gates pay for the gates in the 1.0
+outline, and the sleep interval is measured by our own script because neither
+power workload has a sleep.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 18
+     - With the delimiter record RAM behind the data path gate, a read of a
+       record after TLAST, or during sleep after an abort, gets no RAM edge:
+       the slave returns the word the RAM put out last, or never answers.
+     - high
+     - The record RAM has its own gate in its wrapper, enabled by a parser
+       write or an AXI4-Lite read, and the record window, counters and STATUS
+       are outside the data path gate.
+     - every top run reads the records back after the packet has closed, the
+       abort runs after the NAV end; top bench of release 1.1
+   * - 19
+     - If the lane FIFO's write side stores every lane cycle, "FIFO not empty"
+       keeps the loader awake between PPDUs and through sleep. If it stores
+       only codeword data, the last column's queued words are never written
+       and a lone codeword never decodes.
+     - medium
+     - The loader is awake from an entry with a marker at the FIFO head until
+       the codeword's last word, queue included, is in the bank. The ungated
+       read side pops and drops unmarked entries outside a codeword.
+     - engine ``latency`` (one codeword alone) and the decode-cycles figure
+       (2,048, as in 1.0); loader duty in ``make gate-duty``
+   * - 20
+     - After an abort a codeword finished by another engine stays in its
+       slot, so "a filled slot is pending" keeps the top's data path clocked
+       through sleep.
+     - medium
+     - At an abort the collect clears its skid entries and slot flags and
+       drops engine beats until the next arm, as after a lane reset.
+     - top ``abort`` and ``sleep_hold``; the data path gate closes 2 cycles
+       after ``rx_abort`` there; the sleep-interval power script
+   * - 21
+     - A codeword truncated while the output unit is idle, or dropped for
+       overrun as the last of a PPDU, leaves no bank waiting for output, so
+       its empty record waits or is never sent and the stream gets no TLAST.
+     - medium
+     - The output enable includes "a dropped or truncated codeword waits to
+       be reported".
+     - engine ``truncation`` and ``overrun``, top ``overrun_trunc``
+
 Smaller points
 ==============
 
@@ -317,7 +378,7 @@ These were taken into the specification without a separate finding.
        bit 15 set or a NAV end already past.
      - top ``sleep_hold``
    * - Clock-gate enables include the synchronous reset.
-     - not exercised, because neither level has a clock gate in the RTL yet
+     - engine ``core_reset`` and ``lane_reset``, top ``resets`` (release 1.1)
    * - The 1.0 ns bound covers the FIFO data words and the reset flags too.
      - sign-off clock-domain crossing check at both levels
    * - The decode schedule orders the columns within each layer to meet

@@ -136,6 +136,11 @@ u_engine0/core_clk to u_engine3/core_clk", because each engine selected
 in every mode. The scan clock is now selected at the top's clock roots (see
 Clocking and the change review in the design review).
 
+Release 1.1 changes the RTL once more, at commit 470bc61 and two small
+follow-ups, to add the clock gates of the plan (Clock gating), which release
+1.0 left out. The change has its own review (findings 18 to 21 in the design
+review). Both locked benches pass unchanged on it.
+
 Engine
 ======
 
@@ -724,11 +729,12 @@ and falls at the NAV end, which is the arm time plus PPDU_TIME plus the
 Duration, in microseconds. It stays low when Duration bit 15 is set or when the
 NAV end has already passed. It also falls at the next ARM or a core reset.
 
-``core_clk`` keeps running during sleep, because the NAV count runs on it. The
-engines are flushed and idle. Neither level has a clock gate in the RTL yet,
-so nothing is gated during sleep. The rule that the axis and what feeds its
-closing beat stay clocked until the closing beat is accepted therefore holds
-because no clock stops. Any clock gate added later must keep it.
+``core_clk`` keeps running at the pin during sleep, because the NAV count runs
+on it. The engines are flushed, and their decoder, loader, output and macro
+gates stay closed. At the top only the sequencer with the NAV count, the abort
+unit, the AXI4-Lite side, the record RAM's gate, the synchronizers and the
+port registers are clocked. The stream gate stays open while the closing beat
+waits on TREADY, so the closing beat keeps its clock until it is accepted.
 
 The specification's limit for the abort is 2,700 cycles from the last LLR of
 the codeword holding PSDU octet 13 to ``rx_abort``, without contention. The
@@ -778,9 +784,9 @@ registers reset synchronously from the synchronizer output, because the ASAP7
 scan flops have no asynchronous reset. A synchronizer's output asserts at
 once and releases on the second rising edge of its clock after the reset pin
 rises (the third when the release misses the flops' recovery time). No port
-accepts a transfer while the logic behind it is in reset. Neither level has a
-clock gate in the RTL yet. Any gate added must include the synchronous reset
-in its enable, so that registers behind it are reset too.
+accepts a transfer while the logic behind it is in reset. Every unit and macro
+clock gate is open during the synchronous reset, and every register-level gate
+whose group has a reset value too, so that registers behind a gate are reset.
 
 .. list-table::
    :header-rows: 1
@@ -893,6 +899,246 @@ the engines as blocks, and our flat check restricts the mean to the same
 registers. The top's tree is balanced so that the engines' registers arrive
 within a few picoseconds of this mean at SS and FF (Clock trees).
 
+Clock gating
+============
+
+Release 1.1 gates ``core_clk`` in both levels. Every gate is the ICG wrapper
+(``ldpc_clock_gate``, an LVT ICG of the kit) with ``scan_en`` on its test
+enable, so every gated register takes ``scan_clk`` in shift. No gate is in a
+scan chain. The gates fall into three kinds:
+
+- unit gates, which hold a whole unit while it has nothing to do,
+- a gate on each SRAM clock pin, inside the macro's wrapper, open only in a
+  cycle in which that port is accessed,
+- register-level gates, which replace the hold muxes of every group of 32
+  register bits or more that loads under one enable.
+
+A register behind a gate may hold its value for ever, so an enable covers
+every condition under which a register behind it changes. Every unit and
+macro gate is also open during the synchronous core reset and the arm and
+abort flush. Register-level gates take the ungated clock, with the group's
+own load condition as the enable, so that every gated register is exactly one
+gate below the tree's root. Their enables imply their unit's.
+
+A macro's read data is used only in the cycle after that port's own read.
+Gating a read clock therefore changes nothing, since the macro holds its
+output until its next read in either case. RTL assertions in the decoder, the
+output unit, the drain and the parser check the rule in every bench run.
+
+Engine gates
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers and macro clocks behind it
+     - enable (with the core reset and the flush)
+   * - ``u_decoder.u_shared_gate``
+     - layer pipeline, shifters, scoreboard, early stop, message and decision
+       FIFO pointers (1,860 registers)
+     - the bank manager's ``decoding``: from the bank hand-over to the last
+       write-back and done
+   * - ``u_decoder.g_row[R].u_row_gate``, R = 0 to 2
+     - the nine processors of row R (567 registers)
+     - as the shared gate
+   * - ``u_loader.u_loader_gate``
+     - the loader and its queue (489 registers)
+     - ``awake``: from an entry with a marker at the lane FIFO's head until
+       the codeword's last word, queue included, is in the bank
+   * - ``u_output.u_output_gate``
+     - the output unit except the ``dec_*`` pin registers (111 registers)
+     - a bank waits for output or is read out, beats wait for the pins, or a
+       dropped or truncated codeword waits to be reported
+   * - each macro port, inside its wrapper
+     - one clock pin of one SRAM (21 gates)
+     - that port's read enable, write enable or chip enable in this cycle
+
+.. list-table::
+   :header-rows: 1
+
+   * - register-level gate
+     - group
+     - enable
+   * - ``g_row[R].u_record_gate``
+     - stored records of the row's nine processors (144 bits)
+     - ``load_record``
+   * - ``g_row[R].u_signs_gate``
+     - stored edge signs (108 bits)
+     - ``load_signs``
+   * - ``g_row[R].u_update_gate``
+     - running minimum, index, sign product and parity (153 bits)
+     - ``valid[5]``, an edge update
+   * - ``g_row[R].u_final_gate``
+     - finished record of the sub-layer (144 bits)
+     - an update of a sub-layer's last edge
+   * - ``u_decision_fifo.g_entry[E].u_gate``, E = 0 to 23
+     - one decision FIFO entry (39 bits)
+     - a push at that entry
+   * - ``u_loader.u_write_gate``
+     - write-out data, address and bank (197 bits)
+     - ``writing``
+   * - ``u_output.u_gather_gate``, ``u_column_gate``, ``u_packing_gate``
+     - column gather (81), finished column (82), packed beat (70 bits)
+     - a decision, a complete column, a chunk appended or the closing beat
+   * - ``u_output.g_beat[E].u_gate``, E = 0 to 7
+     - one beat FIFO entry (71 bits)
+     - a push at that entry
+
+Not gated: the ``lane_clk`` side (capture and the FIFO write side see every
+edge), the lane FIFO read side, the engine control, the bank manager, the
+record queue, every synchronizer, the pin registers and the reset
+synchronizers. The lane FIFO read side pops and drops an entry without a
+marker whenever no codeword is loading. An entry with a marker stays at the
+FIFO head and sets ``awake`` in the loader, which opens the loader's gate from
+the next cycle. ``awake`` falls once the loader is idle and nothing entered its
+queue.
+
+Top gates
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers behind it
+     - enable (with the core reset and the flush)
+   * - ``u_data_gate``
+     - collect control, drain, gearbox, descrambler and parser stages (about
+       520 bits)
+     - a PPDU is armed and not yet closed, or an engine beat, a skid entry, a
+       filled slot or a word in the drain-to-parser pipeline is pending
+   * - ``u_stream_gate``
+     - the axis packer and queue control
+     - a word or a close request from the parser, a close pending, or a beat
+       held against TREADY
+   * - ``u_records.u_gate``
+     - the delimiter record RAM's clock pin
+     - a parser write or an AXI4-Lite record read in this cycle
+   * - ``u_reorder0`` and ``u_reorder1`` port gates
+     - the reorder macros' clock pins
+     - that port's access in this cycle
+
+The reorder macros' gates take the ungated clock rather than the data path's,
+because their accesses happen only while the data path gate is open and the
+macro pins then sit one gate below the root like every register. The record
+window, counters and STATUS that answer AXI4-Lite are outside the data path
+gate, so a record read after TLAST or during sleep is answered.
+
+Register-level gates hold the skid entries (16 gates of 71 bits), the collect
+counters (42), the drain's read, raw and output stages (64, 73 and 73), the
+gearbox word (37), the descrambler's plain and output words (37 and 55), the
+parser's check, word, address, record window and answer registers (38, 42, 32,
+64 and 32), the axis held word (36) and queue entries (75 each), the
+sequencer's configuration copy (123) and divider (36), and STA_ADDR_LO on
+``cfg_clk`` (32).
+
+Six register-level enables leave out the flush: the configuration copy, the
+axis held word and queue entries, the parser's output word, the record answer
+and STA_ADDR_LO. A flush edge would overwrite data still in use there (the
+closing word, a configuration written for the next PPDU, a record answer in
+flight), and the answer register would take the record RAM's output outside
+the cycle after its read. The registers are reset by the core reset like
+every other.
+
+The sequencer with the NAV count, the abort unit, the AXI4-Lite slave, the
+record RAM's gate, the synchronizers and the port registers stay clocked
+during sleep. At an abort the collect clears its skid entries and slot flags
+and drops engine beats until the next arm, as after a lane reset, so the data
+path gate closes within a few cycles of ``rx_abort``.
+
+Duty
+----
+
+Before measurement the duties were estimated from the workloads. In the top
+workload each engine receives one 1944-bit codeword every 2,500 ns, loads it
+in about 1,012 ns and decodes it in up to 2,048 cycles, so the loader was
+expected near 40% and the decoder between 50% and 80% with early stop. The
+output unit sends 26 beats a codeword, so its gates were expected under 5%.
+The data path is armed for the whole PPDU, so its gate was expected above 90%.
+
+The measured duty is the share of ``core_clk`` edges that a gate passes: for
+the engine's own workload from the activity of the engine's sign-off run on
+its final netlist, and for the top bench's workload and abort runs from an RTL
+simulation with a probe that counts each gate's edges (``make gate-duty``,
+engine gates as the mean of the four engines). Figures from the gate-duty run
+of release 1.1 (runs/clock_gating.rst):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - engine workload
+     - top workload
+     - top abort run
+   * - decoder shared control and rows
+     - 61.1%
+     - 57.7%
+     - 11.3%
+   * - running minimum (register level)
+     - 45.5%
+     - 53.3%
+     - 10.4%
+   * - records, signs, final minimum (register level)
+     - 3.2 to 4.2%
+     - 2.3 to 4.6%
+     - 0.4 to 0.6%
+   * - decision FIFO entry
+     - 2.0%
+     - 2.3%
+     - 0.6%
+   * - loader
+     - 51.2%
+     - 38.3%
+     - 29.9%
+   * - loader write-out
+     - 3.7%
+     - 2.8%
+     - 2.2%
+   * - output unit
+     - 3.3%
+     - 2.7%
+     - 1.7%
+   * - output gather, column, packing, beat entry
+     - 0.2 to 2.6%
+     - 0.2 to 2.3%
+     - 0.2 to 1.5%
+   * - posterior bank port
+     - 24.0 to 24.5%
+     - 27.8 to 28.0%
+     - 2.9 to 9.1%
+   * - check record RAM
+     - 9.3%
+     - 10.0%
+     - 1.6%
+   * - message FIFO port
+     - 45.2 to 45.5%
+     - 53.4%
+     - 10.1 to 10.4%
+   * - top data path
+     -
+     - 95.5%
+     - 35.0%
+   * - top stream
+     -
+     - 7.7%
+     - 2.5%
+   * - top record RAM
+     -
+     - 0.1%
+     - 0.2%
+   * - top reorder macro port
+     -
+     - 2.0%
+     - 0.8 to 1.3%
+   * - top register-level gates
+     -
+     - 0.1 to 7.7%
+     - 0.1 to 2.6%
+
+The abort run's figures cover the whole run, sleep included. The loader's
+29.9% there comes from the codewords loaded before the abort.
+
 Floorplan
 =========
 
@@ -977,8 +1223,13 @@ the run records):
      - engine outline 104.49, final
 
 The engine is 104.49 x 174.96 um, with a core of 17,981 um2, of which the
-standard cells take 5,696 um2 (own check) of the 10,785 um2 that the macros
-leave free.
+standard cells took 5,696 um2 (own check) of the 10,785 um2 that the macros
+leave free in release 1.0. Release 1.1 keeps the outline. Its register-level
+gates remove more hold muxes than all its gates add, so synthesis gives
+11,120 um2 with the macros against 11,447 um2 in 1.0, and the routed cells
+take 5,478 um2, 50.79% of the free core (own check, runs/clock_gating.rst).
+The specification's 53% stays a cap, which the outline of 1.0 now meets with
+room to spare.
 
 The top floorplan step places the engines 10.368 um apart, 5.130 um above the
 south edge and 6.048 um from each end, in whole sites and M5 tracks, with a
@@ -1028,13 +1279,20 @@ The ``core_clk`` pin is at the middle of the north edge. A trunk on M7, with
 its buffers placed by script, splits once at about a quarter of the die width
 from each side and again at each engine's clock pin, in the middle of the
 engine's north edge. The trunk starts after the ``core_clk`` mux, so the
-engines take ``scan_clk`` through it in shift. Inside an engine three
-buffers, beside the pin, halfway and at the centre, carry the clock to the
-engine's centre, where the tree begins. The lane tree starts at a buffer
-beside the ``lane_clk`` pin. The SRAM clock pins join the register tree rather than a
-separate macro tree. The top's own registers hang from a buffer of their own
-beside the root buffer, behind a chain of buffers that delays them to the
-engines' mean register arrival. A buffer scales less from FF to SS than the
+engines take ``scan_clk`` through it in shift. Inside an engine the tree is
+built from the ``core_clk`` and ``lane_clk`` pins through the clock gates, so
+that the tree builder balances every gated branch against the ungated
+registers. Each unit gate is placed first at the centre of its registers, a
+gate with more than 600 registers is split by region into copies with the same
+inputs (the decoder's shared gate into four of at most 465), and each macro
+gate beside its clock pin, so the SRAM clock pins are one gate below the root
+like the registers. The top's own registers hang from a buffer of their own
+beside the root buffer. Below it, the top's gates and buffers for the ungated
+registers (split by region, 120 registers each) each start a branch, and every
+branch is delayed by buffers ahead of its gate to the latest branch's arrival
+before any delay. The top's registers are then matched to the engines' mean
+register arrival by a chain of buffers after the top's buffer or, where the
+gated top is the later side, by a buffer and chain on the engine trunk. A buffer scales less from FF to SS than the
 engine's tree with its wires, so no chain length balances both corners, and
 the chain takes the length that leaves the smaller of the two gaps' larger
 magnitude. The ``cfg_clk`` tree is delayed to the ``core_clk`` registers in
@@ -1192,8 +1450,9 @@ chains and the top has 4, 20 in all.
 
 A lockup latch sits where a chain passes from the ``lane_clk`` domain to
 ``core_clk``, because the two clock pins are not balanced in shift while both
-carry ``scan_clk``. Clock gates, of which the RTL has none yet, are ICGs with
-``scan_en`` on their test enable.
+carry ``scan_clk``. Clock gates are ICGs with ``scan_en`` on their test
+enable, so in shift every gate is open, and no gate is in a chain. The stitch
+traces each flop's clock through the gates to its port.
 Flops are swapped after the floorplan and stitched by location after global
 placement. In the RTL the engine's ``scan_out`` is tied to 0. Our own script
 simulates a shift through every chain.

@@ -480,6 +480,44 @@ coverage group on the same RTL and bench gave 93.5% of lines (1,558 of
      - ``resets``: the write side restarts one lane clock cycle early, and
        the early marker on lane 1 truncates codeword 1
 
+Clock gating (release 1.1)
+==========================
+
+The benches were locked for release 1.1, so no run changed. Both benches
+passed unchanged on the 1.1 RTL, the gate-level simulations of the sign-off
+runs passed on both levels' netlists, and the figures stayed as in 1.0
+(decode cycles 2,048, coded 3,109 Mb/s, abort 626 cycles). What the gates need
+is checked in the RTL and by scripts of our own:
+
+- Macro read data. Assertions in the decoder (posterior word, check record,
+  variable message), the output unit (posterior word), the drain (reorder
+  word) and the parser (record word) fail a run where a macro's read data is
+  taken in any cycle but the one after that port's own read. They are on the
+  ungated clock and hold in every bench run. Each was seen to fail once: the
+  decoder's with its shadow read flag taken one stage late, the output unit's
+  with the flag tied to 0, and the drain's and the parser's with a stale read
+  flag, a record answer taken a cycle late, and the 1.0 drain, which took a
+  stalled beat's word late. That last one was a real case: the drain now
+  keeps a copy of the word taken in the cycle after the read.
+- Enables. A register behind a gate holds while the gate is closed, so a
+  missing term shows at the ports only when a run reaches the state that
+  needs it. As a probe, the output unit's enable without its "beats wait for
+  the pins" term failed the engine runs ``core_reset`` and ``lane_reset``.
+  The top's data path gate was probed with the slot-flag clear of review
+  finding 20 taken out: it then stayed open through the whole sleep interval
+  of ``abort`` (10,948 of 10,948 cycles), against closing 2 cycles after
+  ``rx_abort`` with the fix.
+- Ports. Every top run was simulated on the 1.0 and the 1.1 RTL and the top's
+  output ports compared cycle by cycle. They were equal in 11 of the 12 runs.
+  In ``resets`` only TDATA differs, and only while TVALID is low, where a queue
+  entry keeps a stale word after its beat was taken.
+- Duty. ``make gate-duty`` counts the edges that each gate passes in the top
+  bench's ``workload`` and ``abort`` runs, with a probe module beside the
+  locked bench, and reads the engine's workload from the engine's sign-off
+  activity. It fails on a run that did not end with BENCH PASS and on an
+  activity file without the gates' outputs, and both bad inputs are in
+  ``make own-checks-bad-inputs``.
+
 Limits
 ======
 
@@ -526,17 +564,21 @@ engine run, and every run passed.
   final one.
 
 The top survivors below survived every top run in the last mutant group.
+The draw of release 1.1 moved with the new RTL text: its whole-level
+survivors are 4, 9, 11, 12, 20, 21 and 25, its control survivors 90 and 91.
+Each entry gives both numbers where the change repeats one of 1.0.
 Their reasons were worked out from the RTL, and for mutant 3 from the
 schedule model, and not proved. We looked at each again for the last change
 and found no stimulus at the pins that shows it.
 
-- A posterior read enable stuck at 1 (top mutant 10) only reads words that
+- A posterior read enable stuck at 1 (top mutant 10 of 1.0, 11 of 1.1) only reads words that
   no output uses. The decoder and the output unit take the read data in the
   cycle after their own read, so the extra reads never reach them.
-- The guard of the edge queue's pop (top mutant 11) repeats a condition that
+- The guard of the edge queue's pop (11 of 1.0, 12 of 1.1) repeats a condition that
   the read issue already needs.
 - The pending bit of posterior word 50 never set in the scoreboard of engine
-  3 (top mutant 3). Word 50 exists only in the codes of 1944 bits, and in
+  3 (3 of 1.0; mutant 4 of 1.1 is the same expression in the same engine, and
+  its report names no word). Word 50 exists only in the codes of 1944 bits, and in
   the read schedule of each of them no read of word 50 finds its write-back
   still pending, so the bit never holds a read back. Set ``abort_group``
   (code 10) and the sets in code 11 did not catch it. A probe simulation of
@@ -545,16 +587,17 @@ and found no stimulus at the pins that shows it.
   waited, and word 50 never did. The stalls follow from the schedule alone,
   so no LLRs can change this.
 - The last-beat flag of a beat that the codeword's last chunk fills exactly
-  (top mutant 7). That needs an information length that is a multiple of 64
+  (7 of 1.0, 9 of 1.1). That needs an information length that is a multiple of 64
   bits, and no code has one (324 to 1,620 bits, 4 to 56 bits over).
-- Bit 19 of PAD_COUNT (top mutant 16). PAD_COUNT restarts at ARM, and 2^19
+- Bit 19 of PAD_COUNT (16 of 1.0, not drawn in 1.1). PAD_COUNT restarts at ARM, and 2^19
   padding delimiters take 2^21 octets, one more than the largest PSDU_LEN.
-- The record queue's counts left out of the core reset (top mutant 20). The
+- The record queue's counts left out of the core reset (20 of 1.0 and 1.1). The
   head, tail and fill of the queue are still reset, and a count is written
   when its entry is appended, before it is read.
-- The older-bank flag cleared in every cycle (top mutant 21) is read only
+- The older-bank flag cleared in every cycle (21 of 1.0; 21 of 1.1 inverts the
+  reset term of the flag's clear, which clears it in every cycle as well) is read only
   when both banks wait for the decoder, which two banks never reach.
-- ``ctl_abort`` stuck at 0 (top mutant 90) leaves the engines and the drain
+- ``ctl_abort`` stuck at 0 (control 90 of 1.0 and 1.1) leaves the engines and the drain
   running after an abort. The parser has stopped at the abort word and the
   collect discards engine beats once the PPDU is over, and the next ARM
   flushes both. The codeword counters stop with ``accepting``, which the
@@ -563,7 +606,7 @@ and found no stimulus at the pins that shows it.
   still in the engines, to ``abort``. A copy of the RTL with this mutant
   passed ``abort`` and ``sleep_hold``, because the ARM flushes the engines
   either way. The difference is only in power.
-- The maximum iterations copied in every cycle but the arm (top mutant 99)
+- The maximum iterations copied in every cycle but the arm (control 99 of 1.0, not drawn in 1.1)
   reach the engines only with ``ctl_arm``. The mutant takes the value of
   the ``core_clk`` cycle before the ARM's level arrives instead of the
   cycle after. That differs only if CODE changes at the same ``cfg_clk``
@@ -572,7 +615,9 @@ and found no stimulus at the pins that shows it.
   CODE in the write slots just before and just after the ARM. A copy of the
   RTL with this mutant passed it, as did ``resets`` and ``workload``.
 - The sign register of one edge position in processor 16 of engine 3,
-  written in cycles without an edge as well (top mutant 92). In such a cycle
+  written in cycles without an edge as well (control 92 of 1.0; control 91 of 1.1
+  writes the sign registers of processor 16 of engine 3 in cycles without an
+  edge in the same way). In such a cycle
   the position is that of the edge waiting at the head of the edge queue,
   which writes the register again when it issues, before the record of the
   sub-layer is written. Set ``marginal`` did not catch it. Instead of a new
@@ -585,4 +630,9 @@ and found no stimulus at the pins that shows it.
   register thousands of times, but no record ever differed. The positions
   follow from the schedule and not from the LLRs, so no codeword set can
   reach this mutant.
-
+- The stream gate's enable stuck at 1 (top mutant 25 of 1.1). The gate then
+  passes every edge, as no gate did in 1.0. Every register behind it loads
+  under its own conditions, and those that load in every cycle (the queue's
+  fill and ``run``) take the value they hold while the gate is closed, so
+  the ports see no change. The sign-off command's proof of such an enable did
+  not finish on the whole top.
