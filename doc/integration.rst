@@ -64,24 +64,24 @@ pin, on the routed layout read flat (``make check-clocks-top`` and
      - mean at the top's registers, SS and FF
      - limit
    * - ``core_clk``
-     - 431.9 ps
-     - 274.2 ps
-     - 381.2 ps, 220.2 ps
+     - 433.7 ps
+     - 261.5 ps
+     - 388.2 ps, 222.8 ps
      - 550 ps
    * - ``cfg_clk``
      -
      -
-     - 376.8 ps, 234.9 ps
+     - 397.5 ps, 245.9 ps
      -
    * - ``lane_clkK``
-     - 141.0 ps
-     - 80.3 ps
+     - 126.5 ps
+     - 75.2 ps
      -
      - 350 ps
    * - ``scan_clk`` (shift)
      -
      -
-     - 677.0 ps, 364.8 ps
+     - 717.1 ps, 383.8 ps
      -
 
 Every port budget counts from the mean clock arrival at the top's own
@@ -89,9 +89,10 @@ registers, in both modes, and not from an ideal edge at the pin. Every
 functional port is registered in the top, so these are the registers that the
 SoC's logic meets. The SoC builds the MAC's and the demapper's trees to about
 the same insertion, and the budgets then hold. The engines' registers arrive
-within +4 to +11 ps (SS) and +23 to +28 ps (FF) of that mean. Skew is at most
-29.0 ps inside an engine and 47.1 ps across the block (limits 80 ps and
-100 ps).
+within -32 to -20 ps (SS) and -3 to +8 ps (FF) of that mean. Skew is at most
+41.7 ps inside an engine and 74.6 ps across the block (limits 80 ps and
+100 ps). The figures are those of the release 1.1 layouts, whose trees run
+through the clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -176,15 +177,15 @@ slack of the four lanes against that window (clock and lane report).
      - clock arrival spread
      - pin-to-flop data spread
    * - SS
-     - 292.6 ps / 288.2 ps
-     - 249.3 ps / 222.2 ps
-     - 8.4 ps
-     - 3.0 ps
+     - 278.1 ps / 269.3 ps
+     - 262.8 ps / 238.1 ps
+     - 3.3 ps
+     - 4.0 ps
    * - FF
-     - 300.0 ps / 293.7 ps
-     - 264.1 ps / 258.6 ps
-     - 0.7 ps
-     - 2.8 ps
+     - 292.0 ps / 284.9 ps
+     - 271.4 ps / 267.5 ps
+     - 2.5 ps
+     - 3.4 ps
 
 The first marker of a PPDU must reach the lane pins in the ``core_clk`` cycle
 after the one in which BVALID of the ARM write rises, or later. Markers of the
@@ -247,17 +248,30 @@ the M9 straps under each pad as its sources.
      - power
      - static drop, VDD / VSS
      - limit
-   * - each engine (engine sign-off run)
-     - 95.0 mW
-     - 0.26% / 0.27%
+   * - each engine (engine sign-off run, clock gating)
+     - 46.6 mW (typical, the engine's workload run)
+     - 0.21% (worst rail)
      - 0.7%
-   * - top, engines counted at their instances (top sign-off run)
-     - 402.9 mW (typical, workload run)
-     - 1.57% / 1.65%, at engine 3
+   * - top, engines counted at their instances (top sign-off run, clock gating)
+     - 193.5 mW (typical, workload run)
+     - 0.81% (worst rail)
      - 2.3%
 
 The two levels' drops add, and the specification allows 3% in all. The drop
-outside the block is the SoC's.
+outside the block is the SoC's. Release 1.0, without clock gates, drew
+95.0 mW an engine and 402.9 mW in all on the same workloads.
+
+Both levels gate ``core_clk`` (specification, Clock gating). The engines'
+decoders, loaders and output units and every SRAM clock pin run only while
+they have work, so the power follows the traffic: in the top bench's workload
+the decoders pass 58% of the clock edges and the SRAM ports 2% to 53%, and in
+its abort run, sleep included, the decoders pass 11%. During sleep after an
+abort only the sequencer with the NAV count, the abort unit, the AXI4-Lite
+side, the synchronizers and the port registers are clocked; the power in that
+interval is in ``runs/sleep_power.rst``. The macros' clock-pin energy, most
+of the remaining power, comes from the kit's abstract macro views and is an
+estimate. The current therefore steps with the traffic: an engine draws its
+most while it decodes and loads at once, and little between codewords.
 
 Test
 ====
@@ -279,9 +293,15 @@ Test
      - ``scan_clk`` at every register, through a mux at each of the top's
        six clock roots
 
+Every clock gate is an ICG with ``scan_en`` on its test enable, so in shift
+all gates are open and every register takes ``scan_clk``. No gate is in a
+chain. In capture, which is not signed off, a gate follows its functional
+enable.
+
 The block has 20 chains. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's
-(719, 719, 719 and 718 flops), and bits 4K+7 to 4K+4 are engine K's (2,056
-flops each). The top's chains 0 to 2 invert from ``scan_in`` to ``scan_out``.
+(735 flops each), and bits 4K+7 to 4K+4 are engine K's (2,057, 2,057, 2,057
+and 2,054 flops). All four of the top's chains invert from ``scan_in`` to
+``scan_out`` (chain trace of the 1.1 layouts).
 Reset synchronizers and the first stage of each data synchronizer are not in
 the chains. A lockup latch sits where a chain passes from a lane clock
 domain to ``core_clk``. The tester applies every input 2 ns after the
