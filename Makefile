@@ -309,7 +309,8 @@ include tools/equivalence.mk
 
 # SIGN-OFF
 # Both levels from the RTL to GDS, each level's sign-off run, the routed netlists' equivalence,
-# the hand-off, the own checks and the clock gates' duty. Every step runs, its verdict lines go to a summary with the
+# the hand-off, the own checks, the clock gates' duty and the sleep-interval power against release
+# 1.0, whose layouts are built from its commit in a worktree. Every step runs, its verdict lines go to a summary with the
 # time it took, and the target fails at the end if any step did. release is the same target.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
@@ -321,7 +322,8 @@ SIGNOFF_STEPS := "$(MAKE) gds-engine engine-views" \
 	"$(MAKE) equivalence-top" \
 	"$(MAKE) own-checks" \
 	"$(MAKE) own-checks-bad-inputs" \
-	"$(MAKE) gate-duty"
+	"$(MAKE) gate-duty" \
+	"$(MAKE) sleep-power"
 .PHONY: signoff release
 signoff:
 	@mkdir -p $(BUILD)/signoff && echo "make signoff at commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with changes')" > $(SIGNOFF_SUMMARY)
@@ -708,5 +710,10 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS) $(GATE_DUTY)/workload.log
 	echo 'set "::so::activity(core_clk)" {2e+09 0.5}' > $(OWN_BAD)/duty_no_gates.tcl
 	$(call expect_failure,duty_failed_run,did not end with BENCH PASS,python3 flow/gate_duty.py --edges workload=$(OWN_BAD)/duty_failed_run.log)
 	$(call expect_failure,duty_no_gate_activity,no activity on the output of [0-9]+ gates,python3 flow/gate_duty.py --activity $(OWN_BAD)/duty_no_gates.tcl --netlist $(ENGINE)/final.v)
+	@$(OWN_MAKE) sleep-power-bad-inputs > $(OWN_BAD)/sleep_power.log 2>&1 && grep '^rejected sleep_' $(OWN_BAD)/sleep_power.log \
+	|| { echo "ACCEPTED sleep_power ($(OWN_BAD)/sleep_power.log)"; echo sleep_power >> $(OWN_BAD)/accepted; }
 	@if [ -f $(OWN_BAD)/accepted ]; then echo "bad inputs accepted: $$(cat $(OWN_BAD)/accepted)"; exit 1; fi
 	@echo "every bad input rejected"
+
+# SLEEP-INTERVAL POWER
+include sleep_power.mk
