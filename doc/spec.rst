@@ -1412,8 +1412,9 @@ their hold is removed in shift at the engine and in our flat check:
 
 - the first stage of each data synchronizer, which is out of every chain and
   whose only reader is a scan flop's D pin, taking SI in shift;
-- the lane FIFO's words into the loader's queue registers, scan flops whose D
-  is unused in shift.
+- the lane FIFO's words into the loader's queue registers and, through the
+  head entry's marker bits (release 1.1), into the loader's ``awake`` flag and
+  the read side's pointers, all scan flops whose D is unused in shift.
 
 A structural check of the routed netlist (``make check-sync-stages-engine``)
 reads the two groups from the shift constraints and proves both rules. Chains
