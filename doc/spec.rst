@@ -934,9 +934,12 @@ Engine gates
    * - gate
      - registers and macro clocks behind it
      - enable (with the core reset and the flush)
-   * - ``u_decoder.u_shared_gate``
-     - layer pipeline, shifters, scoreboard, early stop, message and decision
-       FIFO pointers (1,860 registers)
+   * - ``u_decoder.u_pipeline_gate``, ``u_forward_gate``, ``u_reverse_gate``,
+       ``u_fifo_gate`` (the shared control)
+     - layer control, scoreboard and edge pipeline; posterior register and
+       forward shifter; reverse shifter and distribution; message and
+       decision FIFO pointers and early stop (about 1,860 registers in four
+       groups of at most about 600)
      - the bank manager's ``decoding``: from the bank hand-over to the last
        write-back and done
    * - ``u_decoder.g_row[R].u_row_gate``, R = 0 to 2
@@ -1283,8 +1286,8 @@ engines take ``scan_clk`` through it in shift. Inside an engine the tree is
 built from the ``core_clk`` and ``lane_clk`` pins through the clock gates, so
 that the tree builder balances every gated branch against the ungated
 registers. Each unit gate is placed first at the centre of its registers, a
-gate with more than 600 registers is split by region into copies with the same
-inputs (the decoder's shared gate into four of at most 465), and each macro
+gate with more than 600 registers would be split by region into copies with
+the same inputs, and each macro
 gate beside its clock pin, so the SRAM clock pins are one gate below the root
 like the registers. The top's own registers hang from a buffer of their own
 beside the root buffer. Below it, the top's gates and buffers for the ungated

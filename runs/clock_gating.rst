@@ -32,8 +32,21 @@ replaced the engine's three-buffer trunk with its own tree:
 
 The builder also sizes the gates by their load (73 of the engine's 78 became ICGx5p33DC to
 ICGx8DC) and first picked an RVT gate, which the slow corner does not load (STA-1112). RVT and
-SLVT gates are now kept out, as the plan's LVT gates require. The decoder's shared gate has
-1,860 registers and is split by our script into four copies of at most 465.
+SLVT gates are now kept out, as the plan's LVT gates require. The decoder's shared gate had
+1,860 registers and was split by our script into four copies of at most 465.
+
+The first release run then failed one step: the equivalence of the routed engine with its RTL
+ended without an answer after its whole budget, with the copies as registers without partner::
+
+    diagnosis: registers without partner (clock gates): candidate u_decoder.u_shared_gate.g_x4.u_icg_region1, ...
+    Verdict: INCONCLUSIVE (exit 2): budget-exhausted
+
+The same engine built with the split turned off was proved equal at the tree stage, and the
+checker's options for cloned gates and for gates as enables did not help. The shared control
+now has four gates in the RTL on the same enable, one for each group of at most about 600
+registers (layer pipeline, forward path, reverse path, FIFOs), so no gate needs a copy, and
+the routed engine was proved equal in 12 s. The script's split stays for any larger group.
+The figures below are those of the release run of release 1.1 (``release.rst``).
 
 At the top the trunk to the engines stays, so the gates' nets are listed for the builder and
 balanced by our script: every branch (a gate, or a buffer for up to 120 ungated registers) is

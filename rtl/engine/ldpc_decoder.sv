@@ -60,7 +60,10 @@ module ldpc_decoder
   // Register-level gates take the ungated clock, so that every gated register is one gate below
   // the tree's root; their enables are held only while a codeword is decoded.
   logic       decoder_on;
-  logic       shared_clk;
+  logic       pipeline_clk;
+  logic       forward_clk;
+  logic       reverse_clk;
+  logic       fifo_clk;
   logic [2:0] row_clk;
   logic [2:0] record_clk;
   logic [2:0] signs_clk;
@@ -73,11 +76,34 @@ module ldpc_decoder
 
   assign decoder_on = active || reset || flush;
 
-  ldpc_clock_gate u_shared_gate (
+  // The shared control has four gates on the same enable, one for each group of about 600
+  // registers: the layer pipeline, the forward path, the reverse path and the FIFOs.
+  ldpc_clock_gate u_pipeline_gate (
     .clk         (clk),
     .enable      (decoder_on),
     .test_enable (scan_en),
-    .gated_clk   (shared_clk)
+    .gated_clk   (pipeline_clk)
+  );
+
+  ldpc_clock_gate u_forward_gate (
+    .clk         (clk),
+    .enable      (decoder_on),
+    .test_enable (scan_en),
+    .gated_clk   (forward_clk)
+  );
+
+  ldpc_clock_gate u_reverse_gate (
+    .clk         (clk),
+    .enable      (decoder_on),
+    .test_enable (scan_en),
+    .gated_clk   (reverse_clk)
+  );
+
+  ldpc_clock_gate u_fifo_gate (
+    .clk         (clk),
+    .enable      (decoder_on),
+    .test_enable (scan_en),
+    .gated_clk   (fifo_clk)
   );
 
   for (genvar row = 0; row < 3; row++) begin : g_row
@@ -120,7 +146,7 @@ module ldpc_decoder
   assign accept = start && !running && !reset && !flush;
   assign clear  = reset || flush || finish;
 
-  always_ff @(posedge shared_clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (clear) begin
       running <= 1'b0;
     end else if (accept) begin
@@ -128,7 +154,7 @@ module ldpc_decoder
     end
   end
 
-  always_ff @(posedge shared_clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (reset) begin
       max_iter_held   <= ITER_WIDTH'(1);
       early_stop_held <= 1'b0;
@@ -158,7 +184,7 @@ module ldpc_decoder
   logic [4:0]              gap;
 
   ldpc_layer_ctrl u_layer_ctrl (
-    .clk                (shared_clk),
+    .clk                (pipeline_clk),
     .reset              (clear),
     .start              (accept),
     .code               (code_legal(code)),
@@ -192,7 +218,7 @@ module ldpc_decoder
 
   assign issue = running && head_valid && !head_pending && gap_ok && !(record_edge && record_write_ahead);
 
-  always_ff @(posedge shared_clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (clear) begin
       gap <= 5'd0;
     end else if (issue && head.last) begin
@@ -203,7 +229,7 @@ module ldpc_decoder
   end
 
   ldpc_scoreboard u_scoreboard (
-    .clk           (shared_clk),
+    .clk           (pipeline_clk),
     .reset         (clear),
     .check_word    (head.word),
     .check_pending (head_pending),
@@ -214,7 +240,7 @@ module ldpc_decoder
   );
 
   // EDGE STAGES
-  always_ff @(posedge shared_clk) begin
+  always_ff @(posedge pipeline_clk) begin
     if (clear) begin
       valid <= '0;
     end else begin
@@ -222,7 +248,7 @@ module ldpc_decoder
     end
   end
 
-  always_ff @(posedge shared_clk) begin
+  always_ff @(posedge pipeline_clk) begin
     tag[0] <= head;
     for (int stage = 1; stage < STAGES; stage++) begin
       tag[stage] <= tag[stage-1];
@@ -236,14 +262,14 @@ module ldpc_decoder
   logic [LANE_BUS_WIDTH-1:0] posterior_read;
   logic [LANE_BUS_WIDTH-1:0] posterior_shifted;
 
-  always_ff @(posedge shared_clk) begin
+  always_ff @(posedge forward_clk) begin
     posterior_read <= pst_rd_data;
   end
 
   ldpc_shifter #(
     .REVERSE (1'b0)
   ) u_forward_shifter (
-    .clk      (shared_clk),
+    .clk      (forward_clk),
     .data_in  (posterior_read),
     .rotation (tag[2].rotation),
     .data_out (posterior_shifted)
@@ -298,7 +324,7 @@ module ldpc_decoder
 
   assign distribution_start = valid[3] && tag[3].last;
 
-  always_ff @(posedge shared_clk) begin
+  always_ff @(posedge reverse_clk) begin
     if (clear) begin
       back_valid[0] <= 1'b0;
     end else if (distribution_start) begin
@@ -308,7 +334,7 @@ module ldpc_decoder
     end
   end
 
-  always_ff @(posedge shared_clk) begin
+  always_ff @(posedge reverse_clk) begin
     if (distribution_start) begin
       distribution_index         <= 5'd0;
       distribution_last          <= tag[3].index;
@@ -333,7 +359,7 @@ module ldpc_decoder
   logic [PST_ADDR_WIDTH-1:0] return_word;
   logic [4:0]                return_rotation;
 
-  always_ff @(posedge shared_clk) begin
+  always_ff @(posedge reverse_clk) begin
     if (clear) begin
       back_valid[DISTRIBUTION_STAGES-1:1] <= '0;
     end else begin
@@ -341,7 +367,7 @@ module ldpc_decoder
     end
   end
 
-  always_ff @(posedge shared_clk) begin
+  always_ff @(posedge reverse_clk) begin
     for (int stage = 1; stage < DISTRIBUTION_STAGES; stage++) begin
       back[stage] <= back[stage-1];
     end
@@ -355,7 +381,7 @@ module ldpc_decoder
   logic [LANE_BUS_WIDTH-1:0] fifo_messages;
 
   ldpc_message_fifo u_message_fifo (
-    .clk        (shared_clk),
+    .clk        (fifo_clk),
     .ram_clk    (clk),
     .scan_en    (scan_en),
     .reset      (clear),
@@ -372,7 +398,7 @@ module ldpc_decoder
   ldpc_decision_fifo #(
     .DEPTH (24)
   ) u_decision_fifo (
-    .clk            (shared_clk),
+    .clk            (fifo_clk),
     .entry_clk      (clk),
     .scan_en        (scan_en),
     .reset          (clear),
@@ -390,7 +416,7 @@ module ldpc_decoder
   logic [23:0] update_select;
 
   // The edge position is decoded once, a stage early, for the sign registers of every lane.
-  always_ff @(posedge shared_clk) begin
+  always_ff @(posedge reverse_clk) begin
     for (int position = 0; position < 24; position++) begin
       update_select[position] <= (tag[4].index == 5'(position));
     end
@@ -437,7 +463,7 @@ module ldpc_decoder
 
   // EARLY STOP
   ldpc_early_stop u_early_stop (
-    .clk                   (shared_clk),
+    .clk                   (fifo_clk),
     .reset                 (reset || flush || accept),
     .early_stop            (early_stop_held),
     .max_iter              (max_iter_held),
@@ -484,7 +510,7 @@ module ldpc_decoder
   ldpc_shifter #(
     .REVERSE (1'b1)
   ) u_reverse_shifter (
-    .clk      (shared_clk),
+    .clk      (reverse_clk),
     .data_in  (posterior_new),
     .rotation (back[4].rotation),
     .data_out (pst_wr_data)
