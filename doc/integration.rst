@@ -64,24 +64,24 @@ pin, on the routed layout read flat (``make check-clocks-top`` and
      - mean at the top's registers, SS and FF
      - limit
    * - ``core_clk``
-     - 433.7 ps
-     - 261.5 ps
-     - 388.2 ps, 222.8 ps
+     - 433.5 ps
+     - 256.0 ps
+     - 381.2 ps, 220.3 ps
      - 550 ps
    * - ``cfg_clk``
      -
      -
-     - 397.5 ps, 245.9 ps
+     - 396.6 ps, 245.5 ps
      -
    * - ``lane_clkK``
-     - 126.5 ps
-     - 75.2 ps
+     - 127.8 ps
+     - 73.6 ps
      -
      - 350 ps
    * - ``scan_clk`` (shift)
      -
      -
-     - 717.1 ps, 383.8 ps
+     - 655.3 ps, 354.4 ps
      -
 
 Every port budget counts from the mean clock arrival at the top's own
@@ -89,8 +89,8 @@ registers, in both modes, and not from an ideal edge at the pin. Every
 functional port is registered in the top, so these are the registers that the
 SoC's logic meets. The SoC builds the MAC's and the demapper's trees to about
 the same insertion, and the budgets then hold. The engines' registers arrive
-within -32 to -20 ps (SS) and -3 to +8 ps (FF) of that mean. Skew is at most
-41.7 ps inside an engine and 74.6 ps across the block (limits 80 ps and
+within -33 to -20 ps (SS) and -4 to +7 ps (FF) of that mean. Skew is at most
+37.2 ps inside an engine and 80.9 ps across the block (limits 80 ps and
 100 ps). The figures are those of the release 1.1 layouts, whose trees run
 through the clock gates.
 
@@ -177,15 +177,15 @@ slack of the four lanes against that window (clock and lane report).
      - clock arrival spread
      - pin-to-flop data spread
    * - SS
-     - 278.1 ps / 269.3 ps
-     - 262.8 ps / 238.1 ps
-     - 3.3 ps
-     - 4.0 ps
+     - 270.2 ps / 263.5 ps
+     - 266.1 ps / 240.2 ps
+     - 6.0 ps
+     - 8.2 ps
    * - FF
-     - 292.0 ps / 284.9 ps
-     - 271.4 ps / 267.5 ps
-     - 2.5 ps
-     - 3.4 ps
+     - 289.9 ps / 282.5 ps
+     - 272.1 ps / 266.5 ps
+     - 1.4 ps
+     - 5.5 ps
 
 The first marker of a PPDU must reach the lane pins in the ``core_clk`` cycle
 after the one in which BVALID of the ARM write rises, or later. Markers of the
@@ -249,11 +249,11 @@ the M9 straps under each pad as its sources.
      - static drop, VDD / VSS
      - limit
    * - each engine (engine sign-off run, clock gating)
-     - 46.6 mW (typical, the engine's workload run)
-     - 0.21% (worst rail)
+     - 46.7 mW (typical, the engine's workload run)
+     - 0.25% (worst rail)
      - 0.7%
    * - top, engines counted at their instances (top sign-off run, clock gating)
-     - 193.5 mW (typical, workload run)
+     - 194.0 mW (typical, workload run)
      - 0.81% (worst rail)
      - 2.3%
 

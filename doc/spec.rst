@@ -1230,7 +1230,7 @@ standard cells took 5,696 um2 (own check) of the 10,785 um2 that the macros
 leave free in release 1.0. Release 1.1 keeps the outline. Its register-level
 gates remove more hold muxes than all its gates add, so synthesis gives
 11,120 um2 with the macros against 11,447 um2 in 1.0, and the routed cells
-take 5,478 um2, 50.79% of the free core (own check, runs/clock_gating.rst).
+take 5,618 um2, 52.09% of the free core (own check, runs/clock_gating.rst).
 The specification's 53% stays a cap, which the outline of 1.0 now meets with
 room to spare.
 

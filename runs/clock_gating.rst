@@ -75,23 +75,23 @@ carried escaped brackets into the SPEF, which the sign-off timer could not read 
      - limit
    * - core_clk insertion from the top pin, SS / FF
      - 431.9 / 274.2 ps
-     - 433.7 / 261.5 ps
+     - 433.5 / 256.0 ps
      - 550 ps
    * - core_clk skew in an engine, SS / FF
      - 29.0 ps (FF)
-     - 41.7 / 32.1 ps
+     - 37.2 / 26.8 ps
      - 80 ps
    * - core_clk skew across the hierarchy, SS / FF
      - 47.1 ps (FF)
-     - 74.6 / 43.6 ps
+     - 80.9 / 38.7 ps
      - 100 ps
    * - lane_clk insertion, SS
      - 141.0 ps
-     - 126.5 ps
+     - 127.8 ps
      - 350 ps
    * - lane capture, worst margin; clock and data spread
      - +222.2 ps; 8.4 and 3.0 ps
-     - +238.1 ps; 3.3 and 4.0 ps
+     - +240.2 ps; 6.0 and 8.2 ps
      - met; 25 and 40 ps
 
 Timing and area
@@ -105,35 +105,36 @@ Timing and area
      - 1.1
    * - engine setup at SS / hold at FF (sign-off)
      - +124.1 / +6.5 ps
-     - +80.1 / +6.3 ps
+     - +130.0 / +6.7 ps
    * - top setup at SS / hold at FF (sign-off)
      - +133.7 / +9.8 ps
-     - +72.3 / +10.0 ps
+     - +116.6 / +9.9 ps
    * - flat check, func: setup at SS / hold at FF
      - +114.5 / +6.6 ps
-     - +64.0 / +6.9 ps
+     - +104.1 / +7.3 ps
    * - flat check, shift: setup at SS / hold at FF
      - +357.3 / +6.6 ps
-     - +484.9 / +6.9 ps
+     - +419.0 / +7.3 ps
    * - engine cells synthesized / placed
      - 32,648 / 39,272
-     - 28,839 / 36,333
+     - 29,119 / 38,239
    * - engine cell area, own check
      - 5,716 um2, 53.00%
-     - 5,478 um2, 50.79%
+     - 5,618 um2, 52.09%
    * - top cells synthesized
      - 10,404
      - 9,046
    * - SLVT share, engine
      - 0.56%
-     - 0.22%
+     - 0.42%
    * - static drop, engine / top (worst rail)
      - 0.264% / 1.65%
-     - 0.209% / 0.81%
+     - 0.246% / 0.81%
 
-Setup lost about 45 ps at the engine and 60 ps at the top, because each gated register sits one
-gate and its tree deeper than the paths' other ends in places and the gates' enables are timed
-at the gate's own clock. Both levels keep more than 60 ps.
+With the shared gate split into four in the RTL the engine's setup came out above 1.0's
+(+130.0 ps); the top lost 17 ps (+116.6 ps), where its gated branches are delayed to the latest
+one and the gates' enables are timed at the gate's own clock. With the copies of the first run
+the two levels had kept only +80.1 and +72.3 ps.
 
 Power
 -----
@@ -153,7 +154,7 @@ RAM, 1 mW the 256x32 RAM) are unchanged.
      - goal
    * - engine power_mw
      - 95.01
-     - 46.63 (-50.9%)
+     - 46.75 (-50.8%)
      - at most 80.75
    * - engine macro_power_mw (estimate)
      - 77.62
@@ -161,15 +162,15 @@ RAM, 1 mW the 256x32 RAM) are unchanged.
      -
    * - engine logic part (power less macros)
      - 17.39
-     - 9.59
+     - 9.71
      - below 17.39
    * - of which sequential / clock / combinational
      - 11.23 / 3.95 / 2.21
-     - 5.41 / 2.09 / 2.09
+     - 5.41 / 2.14 / 2.16
      -
-   * - top power_mw, engines at 46.63 each
+   * - top power_mw, engines at 46.75 each
      - 402.94
-     - 193.48 (-52.0%)
+     - 193.96 (-51.9%)
      - at most 342.46
    * - top's own part (power less four engines)
      - 22.90
@@ -181,8 +182,8 @@ The power in the sleep interval of the top's ``abort`` run is in ``sleep_power.r
 Gates
 -----
 
-Every gate of the plan's table is in the final netlists: in the engine the shared decoder gate
-(four copies), three row gates, the loader and output gates, 21 macro port gates and 48
+Every gate of the plan's table is in the final netlists: in the engine the four gates of the
+decoder's shared control, three row gates, the loader and output gates, 21 macro port gates and 48
 register-level gates (78 instances); at the top the data path, stream and record RAM gates, four
 reorder port gates and 34 register-level gates (41 instances). The duties (``make gate-duty``):
 

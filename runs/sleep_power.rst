@@ -94,6 +94,16 @@ workload run, so without gates the sleep saved almost nothing.
 
 Both sets of the 1.0 against 1.0 run came out the same to the last digit.
 
+The decoder's shared control was then split into four gates in the RTL (``clock_gating.rst``),
+and ``make sleep-power`` was run once more, on the layouts of commit 8e5c031 with the 1.0
+layouts rebuilt from commit 56dce53 (``make release-layouts``, whose DEF files have the release's
+SHA-256). The window and the 1.0 set are unchanged, and 1.1 gave::
+
+    whole top with its engines       1.1     6.401          6.598        12.999
+    u_engine0                        1.1     1.270          1.552         2.823
+    top, own cells and macros        1.1     1.311          0.389         1.700
+    whole top with its engines         82.00      391.656       82.00       94.999   0.243
+
 Run time and memory
 -------------------
 
@@ -122,6 +132,5 @@ the limit, and per-cell reports that are short, unparsed or missing a macro.
 Not checked
 -----------
 
-- The rebuild of the 1.0 layouts in a worktree of commit 56dce53 (``make release-layouts``).
 - Glitch power, since the activity comes from a run without cell delays.
 - Any corner but the typical one, and any run but the top's abort run.
