@@ -1,3 +1,95 @@
+Release 1.1
+===========
+
+Release 1.1 is built from commit 8e5c031. It adds the clock gates of the plan to both levels
+(specification, Clock gating; run records in ``clock_gating.rst`` and ``sleep_power.rst``). A
+fresh clone of that commit, beside the locked limits, ran ``make signoff`` once, on 8 sign-off
+jobs, in 52 min 6 s: both levels from the RTL to GDS, each level's whole sign-off run (the lock
+check included), the routed netlists' equivalence with the RTL, the hand-off with its checks,
+the own checks with their bad inputs, the clock gates' duty, and the sleep-interval power
+against release 1.0, whose layouts the run rebuilt from commit 56dce53 in a worktree (the same
+DEF as the 1.0 release, SHA-256 b9cb5155... for the engine). Every step passed. The engine is
+SIGNOFF PASS. The top is SIGNOFF OPEN on one pending row, the all-modules mutant bar of its bench
+(23 of 30 caught, 26 needed), so **the design is not signed off**. The clone's layouts are the
+same files as the working build's (equal SHA-256 of both levels' DEF and the engine's GDS).
+
+An earlier ``make signoff`` of commit 779b627 failed one step, the equivalence of the routed
+engine, which ended without an answer because the layout had split one clock gate into copies;
+the RTL now has four gates there (``clock_gating.rst``).
+
+The summary that ``make signoff`` wrote (``build/signoff/summary.txt``), less the sign-off
+command's per-check lines::
+
+    make signoff at commit 8e5c031
+    == make gds-engine engine-views: passed, 100 s
+    == signoff run signoff/ldpc_engine.toml -j 8 --out build/signoff/ldpc_engine: passed, 523 s
+    SIGNOFF PASS ldpc_engine: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    == make gds-top handoff: passed, 106 s
+    handoff sdc func: 370 delays with a reference pin, 284 ports at 3 corners time the same on the handed-off netlist, PASS
+    handoff sdc shift: 408 delays with a reference pin, 284 ports at 3 corners time the same on the handed-off netlist, PASS
+    views ldpc_top: 286 pins compared, PASS
+    masters ldpc_top: 196 masters of 15926 instances at slow typical fast, PASS
+    views ldpc_engine: 109 pins compared, PASS
+    masters ldpc_engine: 229 masters of 38251 instances at slow typical fast, PASS
+    gds ldpc_top: 4 blocks merged, PASS
+    == signoff run signoff/ldpc_top.toml -j 8 --out build/signoff/ldpc_top: passed, 1612 s
+    SIGNOFF OPEN ldpc_top (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+    == make equivalence-engine EQUIVALENCE_STAGE=final: passed, 16 s
+    == make equivalence-top: passed, 6 s
+    == make own-checks: passed, 78 s
+    PASS check-scan-engine
+    PASS check-reset-engine
+    PASS check-sync-stages-engine
+    PASS check-clocks-engine
+    PASS check-flat-timing-engine
+    PASS check-scan-top
+    PASS check-reset-top
+    PASS check-sync-stages-top
+    PASS check-channels
+    PASS check-clocks-top
+    PASS check-flat-timing
+    PASS check-views
+    12 passed, 0 failed
+    == make own-checks-bad-inputs: passed, 370 s
+    rejected scan_link_cut: FAIL chain 1: ldpc_engine: 1'b0 has no driver, tracing scan_out[1] back
+    rejected scan_enable_off: FATAL: tests/netlist/scan_shift_tb.sv:142: scan shift: FAIL, 98 errors in 392 bits checked
+    rejected reset_removed: ERROR: tests/netlist/reset_tb.sv:103: reset: dec_valid is x at 2.0 ns
+    rejected slow_lane_leaf:   over the limit: lane_clock_spread at ss: 85.68 against <= 25.0
+    rejected all_slvt:   over the limit: slvt_share at routed: 74.78 against <= 35.0
+    rejected no_spef:   core_clk_insertion at ss missing
+    rejected wide_channel: check engine_channel placed 13.37 <= 12.0 FAIL
+    rejected short_period: check setup_slack_func ss -186.37 >= 0.0 FAIL
+    rejected top_not_routed: missing: build/ownchecks/bad_inputs/no_top/final.v build/ownchecks/bad_inputs/no_top/final.spef
+    rejected view_direction: mismatch ldpc_engine: ctl_arm: direction input in final.def, output in ldpc_engine_slow.lib
+    rejected view_side: mismatch ldpc_top: s_axil_awvalid: side west in final.def, east in ldpc_top.lef
+    rejected view_narrow_bus: mismatch ldpc_top: m_axis_tkeep: bits [7:0] in final.def, [6:0] in ldpc_top_typical.lib
+    rejected view_no_slvt: no Liberty ldpc_engine: slow: AND3x1_ASAP7_75t_SL (1 instances)
+    rejected view_unmerged_gds: mismatch ldpc_top: ldpc_engine: no layout merged into ldpc_top.gds
+    rejected sync_meta_read: u_lane.u_fifo.u_ack_sync.meta$_SDFF_PP0_: FAIL unexpected reader D of u_lane.u_fifo.u_hold_sync.meta$_DFF_P_ (DFFHQNx1_ASAP7_75t_L) is not a scan flop
+    rejected sync_second_stage_tied: u_lane.u_fifo.u_ack_sync.meta$_SDFF_PP0_: FAIL unexpected reader D of u_lane.u_fifo.u_ack_sync.sync_out$_SDFF_PP0_ (SDFHx1_ASAP7_75t_L) has its SE tied to 1'b0
+    rejected word_reader_tied: FAIL word reader D of u_loader.queue[0][0]$_DFFE_PP_ (SDFHx1_ASAP7_75t_L) has its SE tied to 1'b0
+    rejected duty_failed_run: FAIL gate duty: build/ownchecks/bad_inputs/duty_failed_run.log: the run did not end with BENCH PASS
+    rejected duty_no_gate_activity: FAIL gate duty: no activity on the output of 78 gates, such as u_banks.g_bank[0].g_slice[0].u_ram.u_read_gate.g_x4.u_icg
+    rejected sleep_no_abort: sleep power: build/sleep_power/bad_inputs/no_abort/sleep.vcd: no rise of rx_abort, so the run has no abort
+    rejected sleep_cut_short: sleep power: build/sleep_power/bad_inputs/cut/sleep.vcd: no NAV end (fall of sleep_req with rx_abort high) after the abort at 1751.510 ns
+    rejected sleep_bench_failed: sleep power: build/sleep_power/bad_inputs/bench_failed/simulation.log does not end with BENCH PASS
+    rejected sleep_few_annotated: sleep power: 1.0: activity annotated on 1.0% of 656631 pins, at least 95.0% needed
+    every bad input rejected
+    == make gate-duty: passed, 3 s
+    == make sleep-power: passed, 312 s
+    make signoff: 0 steps failed
+
+Open at release 1.1
+-------------------
+
+- ``ldpc_top:mutants:all``: 23 of 30 caught in the whole-level draw, against 26. The draw moved
+  with the 1.1 RTL and the bench is locked for this release; the survivors and their reasons are
+  in the verification document. The control draw passes at 18 of 20.
+
+Not checked in this release: capture mode (not a signed-off mode), and the power and timing
+figures that rest on the macros' typical-only views, which are estimates. The ``--release`` runs
+of 1.0 were not repeated for 1.1.
+
 Release 1.0
 ===========
 
