@@ -181,3 +181,43 @@ where a cell says "(flow)"; DRC counts the router's markers and the sign-off dec
      - 0
      - 10,404 / 1,963
      - clock_roots.rst
+   * - engine tree on the gates' nets, clock gating
+     - ldpc_engine
+     - clock tree (flow)
+     - -182.3 (flow, before repair)
+     - -1,720.0
+     - skew 222 ps, 4,259 hold buffers
+     - none
+     - not routed
+     - 28,689 / not judged
+     - clock_gating.rst
+   * - release run of 779b627, clock gating with split copies
+     - both
+     - GDS, engine PASS, top OPEN; engine equivalence without an answer
+     - +80.1 / +72.3
+     - 0
+     - +6.3 / +10.0 at FF
+     - none
+     - 0
+     - 28,839 / 5,377 (engine)
+     - clock_gating.rst, release.rst
+   * - engine sign-off run, clock gating (release 1.1)
+     - ldpc_engine
+     - GDS, SIGNOFF PASS
+     - +130.0
+     - 0
+     - +6.7 at FF
+     - none
+     - 0
+     - 29,119 / 5,517
+     - clock_gating.rst, release.rst
+   * - top sign-off run, clock gating (release 1.1)
+     - ldpc_top
+     - GDS, SIGNOFF OPEN (mutants pending)
+     - +116.6
+     - 0
+     - +9.9 at FF
+     - none
+     - 0
+     - 9,046 / 2,091
+     - clock_gating.rst, release.rst
