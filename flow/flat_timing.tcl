@@ -20,18 +20,24 @@ if {$mode eq "func" && [info exists ::env(BLOCK_INSTANCES)]} {
     }
 }
 
-# LANE TO CORE PATHS IN SHIFT
-# The engine's shift constraints leave out hold into its synchronizers' first stages and from
-# its FIFO words into the loader's queue; the same exceptions are read inside each engine
-# instance here.
-if {$mode eq "shift" && [info exists ::env(BLOCK_INSTANCES)]} {
+# SYNCHRONIZER FIRST STAGES IN TEST MODES
+# The engine's test-mode constraints leave out hold into some of its synchronizers' first stages
+# (and in the released shift constraints, from its FIFO words into their readers); the same
+# exceptions are read inside each engine instance here.
+set test_crossings [dict create shift constraints/ldpc_engine_shift_balanced_crossings.sdc \
+    capture constraints/ldpc_engine_capture_crossings.sdc]
+if {[info exists ::env(SHIFT_CROSSINGS)]} { dict set test_crossings shift $::env(SHIFT_CROSSINGS) }
+if {[dict exists $test_crossings $mode] && [info exists ::env(BLOCK_INSTANCES)]} {
     foreach instance $::env(BLOCK_INSTANCES) {
         set engine_scope $instance/
-        source constraints/ldpc_engine_shift_crossings.sdc
-        foreach group {first_stages fifo_words word_readers} {
-            if {![llength [set $group]]} { error "flat timing: no $group in $instance" }
+        unset -nocomplain first_stages word_readers
+        source [dict get $test_crossings $mode]
+        foreach group {first_stages word_readers} {
+            if {[info exists $group] && ![llength [set $group]]} { error "flat timing: no $group in $instance" }
         }
-        puts "flat timing: $instance [llength $first_stages] synchronizer first stages and [llength $word_readers] FIFO word readers without hold in shift"
+        puts [format "flat timing: %s %d synchronizer first stages and %d FIFO word readers without hold in %s" $instance \
+            [expr {[info exists first_stages] ? [llength $first_stages] : 0}] \
+            [expr {[info exists word_readers] ? [llength $word_readers] : 0}] $mode]
     }
 }
 
@@ -64,6 +70,33 @@ report_checks -path_delay min -fields {slew cap fanout}
 
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
+
+# MISSES BY CLASS
+# Each failing endpoint counts once, under its register's name without the engine instance,
+# bit indices and cell suffix, so that the same register of the four engines forms one class.
+foreach {path_delay kind} {max setup min hold} {
+    if {[sta::worst_slack -$path_delay] >= 0} continue
+    with_output_to_variable text [list report_checks -path_delay $path_delay -slack_max 0 -group_path_count 100000 -format end]
+    set classes {}
+    set endpoints 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+) \(\S+\)\s+[-0-9.]+\s+[-0-9.]+\s+([-0-9.]+) \(VIOLATED\)} $line -> endpoint slack]} continue
+        incr endpoints
+        regsub {^u_engine[0-9]+/} $endpoint {engine/} class
+        regsub -all {\[[0-9]+\]} $class {} class
+        regsub {\$[^/]*} $class {} class
+        if {[dict exists $classes $class]} {
+            lassign [dict get $classes $class] count worst
+            dict set classes $class [list [incr count] [expr {min($worst, $slack)}]]
+        } else {
+            dict set classes $class [list 1 $slack]
+        }
+    }
+    puts "flat $kind misses $mode $corner: $endpoints endpoints in [dict size $classes] classes"
+    foreach {class entry} [lsort -real -stride 2 -index {1 1} $classes] {
+        puts [format "flat %s miss %s %s: %-70s %5d endpoints, worst %.1f ps" $kind $mode $corner $class {*}$entry]
+    }
+}
 puts [format "flat %s %s %s: setup wns %.1f tns %.1f, hold wns %.1f tns %.1f" $::env(LEVEL) $mode $corner \
     $setup [sta::total_negative_slack -max] $hold [sta::total_negative_slack -min]]
 check setup_slack_$mode $corner $setup >= 0.0
