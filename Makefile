@@ -308,22 +308,27 @@ include handoff.mk
 include tools/equivalence.mk
 
 # SIGN-OFF
-# Both levels from the RTL to GDS, each level's sign-off run, the routed netlists' equivalence,
-# the hand-off, the own checks, the clock gates' duty and the sleep-interval power against release
-# 1.0, whose layouts are built from its commit in a worktree. Every step runs, its verdict lines go to a summary with the
-# time it took, and the target fails at the end if any step did. release is the same target.
+# Release 1.2 is the scan capture ECO on the layouts of release 1.1. Both levels are built from
+# the RTL to GDS as for 1.1, make eco-layouts makes the ECO's layouts in a copy of this checkout,
+# and every later step runs in that copy on the ECO's layouts: each level's sign-off run with its
+# configuration in eco/, the hand-off, the routed netlists' equivalence, the own checks, the clock
+# gates' duty and the sleep-interval power against release 1.0, whose layouts are built from its
+# commit in a worktree. Every step runs, its verdict lines go to a summary with the time it took,
+# and the target fails at the end if any step did. release is the same target.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
-SIGNOFF_STEPS := "$(MAKE) gds-engine engine-views" \
-	"signoff run signoff/ldpc_engine.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ldpc_engine" \
-	"$(MAKE) gds-top handoff" \
-	"signoff run signoff/ldpc_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ldpc_top" \
-	"$(MAKE) equivalence-engine EQUIVALENCE_STAGE=final" \
-	"$(MAKE) equivalence-top" \
-	"$(MAKE) own-checks" \
-	"$(MAKE) own-checks-bad-inputs" \
-	"$(MAKE) gate-duty" \
-	"$(MAKE) sleep-power"
+IN_ECO_TREE = $(MAKE) --no-print-directory -C $(ECO_TREE)
+SIGNOFF_STEPS := "$(MAKE) gds-engine engine-views gds-top" \
+	"$(MAKE) eco-layouts" \
+	"$(IN_ECO_TREE) signoff-eco-engine" \
+	"$(IN_ECO_TREE) handoff" \
+	"$(IN_ECO_TREE) signoff-eco-top" \
+	"$(IN_ECO_TREE) equivalence-engine EQUIVALENCE_STAGE=final" \
+	"$(IN_ECO_TREE) equivalence-top" \
+	"$(IN_ECO_TREE) own-checks" \
+	"$(IN_ECO_TREE) own-checks-bad-inputs" \
+	"$(IN_ECO_TREE) gate-duty" \
+	"$(IN_ECO_TREE) sleep-power GATED_NAME=1.2"
 .PHONY: signoff release
 signoff:
 	@mkdir -p $(BUILD)/signoff && echo "make signoff at commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with changes')" > $(SIGNOFF_SUMMARY)
@@ -332,30 +337,65 @@ signoff:
 		$$step > $(BUILD)/signoff/step.log 2>&1; status=$$?; cat $(BUILD)/signoff/step.log; \
 		[ $$status -eq 0 ] || failed=$$((failed + 1)); \
 		{ echo "== $$step: $$([ $$status -eq 0 ] && echo passed || echo FAILED), $$(( $$(date +%s) - start )) s"; \
-		grep -E '^(SIGNOFF |PASS |FAIL |[0-9]+ passed|rejected |ACCEPTED |every bad input|handoff sdc|views |masters |gds )' $(BUILD)/signoff/step.log; } >> $(SIGNOFF_SUMMARY); \
+		grep -E '^(SIGNOFF |PASS |FAIL |[0-9]+ passed|rejected |ACCEPTED |every bad input|handoff sdc|views |masters |gds |capture eco: lane [0-9] chain)' $(BUILD)/signoff/step.log; } >> $(SIGNOFF_SUMMARY); \
 	done; echo "make signoff: $$failed steps failed" | tee -a $(SIGNOFF_SUMMARY); [ $$failed -eq 0 ]
 
 release: signoff
 
-# ECO
-# A change after release is a patch in eco/ (RTL, tests, or the ECO stage of the layout flow),
-# with its own sign-off configuration eco/LEVEL.toml that includes the same limits and freezes
-# the released layout with a [frozen] table. The patch is applied to a copy of this checkout
-# that starts from this checkout's built layouts, so that make redoes only the stages whose
-# inputs the patch changes, and the copy is signed off with the ECO's configurations.
+# SCAN CAPTURE ECO
+# The ECO runs in a copy of this checkout, with uncommitted changes, whose build starts from this
+# checkout's layouts of both levels. Sources are dated back so that the copy's make takes those
+# layouts as built. A patch in eco/ (none in release 1.2) is applied to the copy and redoes the
+# stages whose inputs it changes. The ECO then delays the scan clock at the top's lane clock
+# muxes on the routed top (make capture-eco), and the copy's make finishes, writes the GDS and
+# hands off the result as it would the flow's own layouts.
 ECO_TREE := $(BUILD)/eco/tree
-.PHONY: eco
-eco:
-	@ls eco/*.patch > /dev/null 2>&1 || { echo "eco: no patch in eco/"; exit 1; }
-	@ls eco/*.toml > /dev/null 2>&1 || { echo "eco: no sign-off configuration in eco/"; exit 1; }
-	rm -rf $(ECO_TREE) && git clone -q $(CURDIR) $(ECO_TREE) && mkdir -p $(ECO_TREE)/build
+.PHONY: eco eco-layouts capture-eco signoff-eco-engine signoff-eco-top
+
+eco: eco-layouts
+	$(IN_ECO_TREE) signoff-eco-engine
+	$(IN_ECO_TREE) signoff-eco-top
+
+eco-layouts: $(ENGINE)/final.gds $(ENGINE_ROUTED_VIEWS) $(TOP)/final.gds
+	rm -rf $(ECO_TREE) && git clone -q $(CURDIR) $(ECO_TREE)
+	git ls-files -m -o --exclude-standard -z | xargs -0 -r cp --parents -t $(ECO_TREE)
 	find $(ECO_TREE) -type f -not -path '$(ECO_TREE)/.git/*' -exec touch -d 2000-01-01 {} +
-	cp -rp $(ENGINE) $(TOP) $(ECO_TREE)/build/
-	for patch in eco/*.patch; do git -C $(ECO_TREE) apply --verbose $(CURDIR)/$$patch || exit 1; done
-	git -C $(ECO_TREE) -c user.name=eco -c user.email=eco@localhost commit -q -a -m "ECO patches of $$(git rev-parse --short HEAD)"
-	$(MAKE) -C $(ECO_TREE) gds-engine engine-views gds-top handoff
-	for config in eco/*.toml; do (cd $(ECO_TREE) && signoff run $$config -j $(SIGNOFF_THREADS) \
-	--out build/signoff/$$(basename $$config .toml)) || exit 1; done
+	mkdir -p $(ECO_TREE)/build && cp -rp $(ENGINE) $(TOP) $(ECO_TREE)/build/ && touch $(ECO_TREE)/build/eco_copy
+	for patch in $(wildcard eco/*.patch); do git -C $(ECO_TREE) apply --verbose $(CURDIR)/$$patch || exit 1; done
+	$(IN_ECO_TREE) capture-eco
+
+# Only in the copy: the released top is kept under build/released as the ECO's start, and the
+# ECO's layout replaces the top's final files.
+RELEASED := $(BUILD)/released
+CAPTURE_ECO := $(BUILD)/capture_eco
+CAPTURE_DELAYS = $(TOP_MEASURE) SDC=constraints/ldpc_top_capture.sdc OWN_FOLDER=$(CAPTURE_ECO)
+
+capture-eco: TOOL_THREADS = $(ROUTE_THREADS)
+capture-eco:
+	@test -f $(BUILD)/eco_copy || { echo "capture-eco: runs only in the copy that make eco-layouts makes"; exit 1; }
+	@mkdir -p $(CAPTURE_ECO) $(RELEASED)/ldpc_top $(RELEASED)/ldpc_engine
+	[ -f $(RELEASED)/ldpc_top/final.odb ] || cp -p $(addprefix $(TOP)/,final.odb final.def final.v final.spef synth.v) $(RELEASED)/ldpc_top/
+	[ -f $(RELEASED)/ldpc_engine/final.odb ] || cp -p $(addprefix $(ENGINE)/,final.odb final.def synth.v) $(RELEASED)/ldpc_engine/
+	@$(foreach corner,ss ff,rm -f $(CAPTURE_ECO)/delays_$(corner).txt; \
+	$(CAPTURE_DELAYS) TOP=$(RELEASED)/ldpc_top NETLISTS="$(RELEASED)/ldpc_top/final.v $(ENGINE)/final.v" SPEF=$(RELEASED)/ldpc_top/final.spef \
+	CORNER=$(corner) CORNER_LIBS="$(CHECK_LIBS_$(corner))" DELAYS_OUT=$(CAPTURE_ECO)/delays_$(corner).txt \
+	$(MEASURE) flow/capture_clocks.tcl > $(CAPTURE_ECO)/released_$(corner).log 2>&1; \
+	test -s $(CAPTURE_ECO)/delays_$(corner).txt || { tail -20 $(CAPTURE_ECO)/released_$(corner).log; exit 1; };)
+	$(TOP_CORNER_SETTINGS) SDC=constraints/ldpc_top_capture.sdc CLOCK_TREE_BUILT=1 \
+	DELAYS_SS=$(CAPTURE_ECO)/delays_ss.txt DELAYS_FF=$(CAPTURE_ECO)/delays_ff.txt \
+	IN=$(RELEASED)/ldpc_top/final.odb OUT=$(CAPTURE_ECO)/capture_eco.odb \
+	$(LAYOUT) flow/capture_eco.tcl > $(CAPTURE_ECO)/capture_eco.log 2>&1 || (tail -20 $(CAPTURE_ECO)/capture_eco.log; exit 1)
+	@grep '^capture eco: lane [0-9] chain' $(CAPTURE_ECO)/capture_eco.log
+	$(TOP_CORNER_SETTINGS) CLOCK_TREE_BUILT=1 \
+	IN=$(CAPTURE_ECO)/capture_eco.odb OUT=$(TOP)/final.odb DEF=$(TOP)/final.def NETLIST=$(TOP)/final.v \
+	$(LAYOUT) flow/top_finish.tcl > $(CAPTURE_ECO)/finish.log 2>&1 || (tail -20 $(CAPTURE_ECO)/finish.log; exit 1)
+	$(MAKE) --no-print-directory gds-top
+
+signoff-eco-engine:
+	signoff run eco/ldpc_engine.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ldpc_engine
+
+signoff-eco-top:
+	signoff run eco/ldpc_top.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ldpc_top
 
 # SIGN-OFF BEFORE ROUTING
 early: $(ENGINE)/placed.def $(TOP)/synth.v
@@ -513,6 +553,7 @@ check-reset-top: $(TOP_NETLIST) $(ENGINE_NETLIST) $(OWN_CELLS) tests/netlist/res
 # report fails on a figure over its limit, a missing figure or a script that did not end with 0.
 CHECK_LIBS_ss := $(SS_LIBS) $(REPAIR_LIBS) $(MACRO_LIBS)
 CHECK_LIBS_ff := $(FAST_LIBS)
+CHECK_LIBS_tt := $(TT_LIBS) $(subst _SS_,_TT_,$(REPAIR_LIBS)) $(MACRO_LIBS)
 CHECK_LEFS := $(TECH_LEF) $(CELL_LEFS) $(REPAIR_LEFS) $(MACRO_LEFS)
 CHECK_SCRIPTS := flow/check_common.tcl flow/clock_metrics.tcl flow/lane_metrics.tcl flow/area_metrics.tcl flow/clock_report.py
 
@@ -562,17 +603,26 @@ check-channels: flow/area_metrics.tcl flow/check_common.tcl
 	grep -E '^(check|channel|cells|Error)' $(OWN_TOP)/channels.log; [ $$status -eq 0 ]
 
 # FLAT TIMING
-# Setup and hold at both corners in both modes. Any negative slack fails.
+# Setup and hold at both corners in the three modes. Any negative slack fails. The engine's test
+# modes take the lane clock pin's source latency that the top delivers, for the corner.
+FLAT_MODES := func shift capture
 FLAT_SDC_ldpc_top_func ?= constraints/ldpc_top_func.sdc
 FLAT_SDC_ldpc_top_shift ?= constraints/ldpc_top_shift.sdc
+FLAT_SDC_ldpc_top_capture ?= constraints/ldpc_top_capture.sdc
 FLAT_SDC_ldpc_engine_func ?= constraints/ldpc_engine_func.sdc
-FLAT_SDC_ldpc_engine_shift ?= constraints/ldpc_engine_shift.sdc
+FLAT_SDC_ldpc_engine_shift ?= constraints/ldpc_engine_shift_balanced.sdc
+FLAT_SDC_ldpc_engine_capture ?= constraints/ldpc_engine_capture.sdc
+CAPTURE_LATENCY ?= constraints/ldpc_engine_capture_latency.tcl
+SIGNOFF_ROLE_ss := slow
+SIGNOFF_ROLE_tt := typical
+SIGNOFF_ROLE_ff := fast
 
 # flat_timing,SETTINGS,FOLDER,LEVEL
 define flat_timing
 @mkdir -p $(2)
-@status=0; $(foreach mode,func shift,$(foreach corner,ss ff,\
+@status=0; $(foreach mode,$(FLAT_MODES),$(foreach corner,ss ff,\
 $(1) SDC=$(FLAT_SDC_$(3)_$(mode)) OWN_FOLDER=$(2) MODE=$(mode) CORNER=$(corner) CORNER_LIBS="$(CHECK_LIBS_$(corner))" \
+CAPTURE_LATENCY=$(CAPTURE_LATENCY) SIGNOFF_ROLE=$(SIGNOFF_ROLE_$(corner)) \
 $(MEASURE) flow/flat_timing.tcl > $(2)/flat_$(mode)_$(corner).log 2>&1 || status=1; \
 grep -E '^(flat|check|Error)' $(2)/flat_$(mode)_$(corner).log;)) exit $$status
 endef
@@ -587,18 +637,56 @@ check-flat-timing-engine: flow/flat_timing.tcl flow/read_flat.tcl flow/check_com
 	$(call require_inputs,$(ENGINE)/final.v $(ENGINE)/final.spef)
 	$(call flat_timing,LEVEL=ldpc_engine NETLISTS=$(ENGINE)/final.v SPEF=$(ENGINE)/final.spef,$(OWN_ENGINE),ldpc_engine)
 
-# LANE TO CORE EXCEPTIONS IN SHIFT
-# Each pattern of the engine's shift-mode hold exceptions must select cells, the first stages as
+# SYNCHRONIZER EXCEPTIONS IN TEST MODES
+# Each pattern of the engine's test-mode hold exceptions must select cells, the first stages as
 # many as the RTL implies. Every path from a first stage must end at the D pin of a scan flop
-# whose SE comes from scan_en, and every pin where the FIFO-word exception ends must be such a
-# D pin. The top has no such exception and no data synchronizer of its own.
+# whose SE comes from scan_en, and every pin where the released shift constraints' FIFO-word
+# exception ends must be such a D pin. The released shift constraints, the shift constraints with
+# the lane clock delayed, and the capture constraints are each checked. The top has no such
+# exception and no data synchronizer of its own.
+SYNC_STAGE_SDCS := constraints/ldpc_engine_shift.sdc constraints/ldpc_engine_shift_balanced.sdc constraints/ldpc_engine_capture.sdc
 check-sync-stages-engine: $(ENGINE_NETLIST) tests/netlist/sync_stages.py tests/netlist/scan_chains.py
-	python3 tests/netlist/sync_stages.py --level ldpc_engine --netlist $(ENGINE_NETLIST) --sdc constraints/ldpc_engine_shift.sdc \
-	--rtl $(ENGINE_RTL) --lef $(CELL_LEFS) $(REPAIR_LEFS) $(MACRO_LEFS)
+	@status=0; for sdc in $(SYNC_STAGE_SDCS); do \
+	python3 tests/netlist/sync_stages.py --level ldpc_engine --netlist $(ENGINE_NETLIST) --sdc $$sdc \
+	--rtl $(ENGINE_RTL) --lef $(CELL_LEFS) $(REPAIR_LEFS) $(MACRO_LEFS) || status=1; done; exit $$status
 
 check-sync-stages-top: $(TOP_NETLIST) tests/netlist/sync_stages.py tests/netlist/scan_chains.py
 	python3 tests/netlist/sync_stages.py --level ldpc_top --netlist $(TOP_NETLIST) --sdc constraints/ldpc_top_shift.sdc --no-stages \
 	--blocks ldpc_engine --rtl $(TOP_RTL) --lef $(CELL_LEFS) $(REPAIR_LEFS) $(TOP_LEFS)
+
+# SCAN CHAIN LINKS
+# Every chain link between the lane and core clock domains, in each direction, from the stitched
+# netlists. A lane-to-core link must pass a lockup latch on the lane clock, and no core-to-lane
+# link may exist, since the delayed lane clock would leave it without hold margin in shift.
+.PHONY: check-chain-links-engine check-chain-links-top check-capture-clocks
+check-chain-links-engine: $(ENGINE_NETLIST) tests/netlist/chain_links.py tests/netlist/scan_chains.py
+	@mkdir -p $(OWN_ENGINE)
+	python3 tests/netlist/chain_links.py --level ldpc_engine --top ldpc_engine --chains 4 \
+	--tsv $(OWN_ENGINE)/chain_links.tsv $(ENGINE_NETLIST)
+
+check-chain-links-top: $(TOP_NETLIST) $(ENGINE_NETLIST) tests/netlist/chain_links.py tests/netlist/scan_chains.py
+	@mkdir -p $(OWN_TOP)
+	python3 tests/netlist/chain_links.py --level ldpc_top --top ldpc_top --chains 20 \
+	--tsv $(OWN_TOP)/chain_links.tsv $(TOP_NETLIST) $(ENGINE_NETLIST)
+
+# TEST-MODE CLOCKS
+# In test mode, each engine's lane registers must take scan_clk within the spread of its core
+# registers at SS and FF, measured flat. The lane clock pin's source latency in the engine's
+# capture and shift constraints must be the one that the top delivers at each corner, to the
+# tenth of a picosecond.
+CAPTURE_MEASURE = $(TOP_MEASURE) SDC=constraints/ldpc_top_capture.sdc
+check-capture-clocks: flow/capture_clocks.tcl flow/read_flat.tcl flow/check_common.tcl $(CAPTURE_LATENCY)
+	$(call require_inputs,$(TOP_FLAT_INPUTS))
+	@mkdir -p $(OWN_TOP)
+	@status=0; $(foreach corner,ss tt ff,$(CAPTURE_MEASURE) CORNER=$(corner) CORNER_LIBS="$(CHECK_LIBS_$(corner))" \
+	LATENCY_OUT=$(OWN_TOP)/capture_latency_$(corner).txt $(MEASURE) flow/capture_clocks.tcl \
+	> $(OWN_TOP)/capture_clocks_$(corner).log 2>&1 || status=1; \
+	grep -E '^(capture|check|Error)' $(OWN_TOP)/capture_clocks_$(corner).log;) \
+	printf '# Generated by make check-capture-clocks with flow/capture_clocks.tcl from the routed top, in ps.\nset capture_lane_latency {\n    slow {%s}\n    typical {%s}\n    fast {%s}\n}\n' \
+	"$$(cat $(OWN_TOP)/capture_latency_ss.txt)" "$$(cat $(OWN_TOP)/capture_latency_tt.txt)" \
+	"$$(cat $(OWN_TOP)/capture_latency_ff.txt)" > $(OWN_TOP)/capture_latency.tcl || status=1; \
+	if diff $(CAPTURE_LATENCY) $(OWN_TOP)/capture_latency.tcl; then echo "capture latency: $(CAPTURE_LATENCY) as measured, PASS"; \
+	else echo "capture latency: $(CAPTURE_LATENCY) differs from the measurement, FAIL"; status=1; fi; exit $$status
 
 # CLOCK GATE DUTY
 # Each clock gate's duty: in the top bench's workload and abort runs from an RTL simulation with a
@@ -632,8 +720,9 @@ clock-lane-report: check-clocks-engine check-clocks-top
 	> runs/clock_lane_report.rst
 
 # ALL OWN CHECKS
-OWN_STEPS := check-scan-engine check-reset-engine check-sync-stages-engine check-clocks-engine check-flat-timing-engine \
-	check-scan-top check-reset-top check-sync-stages-top check-channels check-clocks-top check-flat-timing check-views
+OWN_STEPS := check-scan-engine check-reset-engine check-sync-stages-engine check-chain-links-engine check-clocks-engine \
+	check-flat-timing-engine check-scan-top check-reset-top check-sync-stages-top check-chain-links-top check-channels \
+	check-clocks-top check-capture-clocks check-flat-timing check-views
 
 own-checks:
 	@mkdir -p $(OWN)
@@ -680,6 +769,8 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS) $(GATE_DUTY)/workload.log
 	--instance 'u_lane.u_fifo.u_ack_sync.sync_out$$_SDFF_PP0_' --pin SE --to "1'b0"
 	python3 tests/mutants/netlist_mutant.py --netlist $(ENGINE_NETLIST) --out $(OWN_BAD)/word_reader_tied/ldpc_engine.v \
 	--instance 'u_loader.queue[0][0]$$_DFFE_PP_' --pin SE --to "1'b0"
+	python3 tests/mutants/netlist_mutant.py --netlist $(ENGINE_NETLIST) --out $(OWN_BAD)/lockup_bypass/ldpc_engine.v \
+	--instance 'u_decoder.g_lane[0].u_check_node.new_message[0]$$_DFF_P_' --pin SI --to-net-of 'u_lane.u_fifo.mem[1][15]$$_DFFE_PP_' QN
 	sed 's/-period 1000/-period 700/' constraints/ldpc_engine_func.sdc > $(OWN_BAD)/ldpc_engine_func.sdc
 	cp constraints/ldpc_engine_crossings.sdc $(OWN_BAD)/
 	$(call expect_failure,scan_link_cut,has no driver,$(OWN_MAKE) check-scan-engine ENGINE_NETLIST=$(OWN_BAD)/link_cut/ldpc_engine.v OWN_ENGINE=$(OWN_BAD)/link_cut)
@@ -706,6 +797,9 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS) $(GATE_DUTY)/workload.log
 	$(call expect_failure,sync_meta_read,FAIL unexpected reader D of u_lane.u_fifo.u_hold_sync.meta,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/meta_read/ldpc_engine.v)
 	$(call expect_failure,sync_second_stage_tied,has its SE tied to 1.b0,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/second_stage_tied/ldpc_engine.v)
 	$(call expect_failure,word_reader_tied,FAIL word reader D of u_loader.queue.0..0.* has its SE tied,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/word_reader_tied/ldpc_engine.v)
+	$(call expect_failure,chain_lockup_bypassed,FAIL ldpc_engine chain 0: .* without a lockup latch,$(OWN_MAKE) check-chain-links-engine ENGINE_NETLIST=$(OWN_BAD)/lockup_bypass/ldpc_engine.v OWN_ENGINE=$(OWN_BAD)/lockup_bypass)
+	$(call expect_failure,capture_clocks_released,check u_engine[0-3]_lane_after_first_core ss .* FAIL,$(OWN_MAKE) check-capture-clocks TOP=$(RELEASED)/ldpc_top OWN_TOP=$(OWN_BAD)/capture_clocks_released)
+	$(call expect_failure,flat_capture_released,check hold_slack_capture ss .* FAIL,$(OWN_MAKE) check-flat-timing FLAT_MODES=capture TOP=$(RELEASED)/ldpc_top OWN_TOP=$(OWN_BAD)/flat_capture_released)
 	grep -v '^BENCH PASS' $(GATE_DUTY)/workload.log > $(OWN_BAD)/duty_failed_run.log
 	echo 'set "::so::activity(core_clk)" {2e+09 0.5}' > $(OWN_BAD)/duty_no_gates.tcl
 	$(call expect_failure,duty_failed_run,did not end with BENCH PASS,python3 flow/gate_duty.py --edges workload=$(OWN_BAD)/duty_failed_run.log)

@@ -48,7 +48,7 @@ endif
 LEVEL_FOLDER_ldpc_top = $(TOP)
 LEVEL_FOLDER_ldpc_engine = $(ENGINE)
 CORNERS := slow typical fast
-MODES := func shift
+MODES := func shift capture
 
 HANDOFF_FILES := gds/ldpc_top.gds $(foreach level,ldpc_top ldpc_engine,lef/$(level).lef \
 	$(foreach corner,$(CORNERS),lib/$(level)_$(corner).lib) netlist/$(level).v netlist/$(level)_synth.v spef/$(level).spef) \

@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 CORNERS = ("slow", "typical", "fast")
-MODES = {"func": "functional mode", "shift": "scan shift mode"}
+MODES = {"func": "functional mode", "shift": "scan shift mode", "capture": "scan capture mode"}
 
 
 def expected_files(top, engine):
