@@ -320,14 +320,14 @@ SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
 IN_ECO_TREE = $(MAKE) --no-print-directory -C $(ECO_TREE)
 SIGNOFF_STEPS := "$(MAKE) gds-engine engine-views gds-top" \
 	"$(MAKE) eco-layouts" \
-	"$(IN_ECO_TREE) signoff-eco-engine" \
+	"$(MAKE) signoff-eco-engine" \
 	"$(IN_ECO_TREE) handoff" \
-	"$(IN_ECO_TREE) signoff-eco-top" \
+	"$(MAKE) signoff-eco-top" \
 	"$(IN_ECO_TREE) equivalence-engine EQUIVALENCE_STAGE=final" \
 	"$(IN_ECO_TREE) equivalence-top" \
 	"$(IN_ECO_TREE) own-checks" \
 	"$(IN_ECO_TREE) own-checks-bad-inputs" \
-	"$(IN_ECO_TREE) gate-duty" \
+	"$(IN_ECO_TREE) gate-duty ENGINE_SIGNOFF_RUN=$(CURDIR)/$(BUILD)/signoff/ldpc_engine" \
 	"$(IN_ECO_TREE) sleep-power GATED_NAME=1.2"
 .PHONY: signoff release
 signoff:
@@ -352,9 +352,7 @@ release: signoff
 ECO_TREE := $(BUILD)/eco/tree
 .PHONY: eco eco-layouts capture-eco signoff-eco-engine signoff-eco-top
 
-eco: eco-layouts
-	$(IN_ECO_TREE) signoff-eco-engine
-	$(IN_ECO_TREE) signoff-eco-top
+eco: eco-layouts signoff-eco-engine signoff-eco-top
 
 eco-layouts: $(ENGINE)/final.gds $(ENGINE_ROUTED_VIEWS) $(TOP)/final.gds
 	rm -rf $(ECO_TREE) && git clone -q $(CURDIR) $(ECO_TREE)
@@ -375,7 +373,7 @@ capture-eco:
 	@test -f $(BUILD)/eco_copy || { echo "capture-eco: runs only in the copy that make eco-layouts makes"; exit 1; }
 	@mkdir -p $(CAPTURE_ECO) $(RELEASED)/ldpc_top $(RELEASED)/ldpc_engine
 	[ -f $(RELEASED)/ldpc_top/final.odb ] || cp -p $(addprefix $(TOP)/,final.odb final.def final.v final.spef synth.v) $(RELEASED)/ldpc_top/
-	[ -f $(RELEASED)/ldpc_engine/final.odb ] || cp -p $(addprefix $(ENGINE)/,final.odb final.def synth.v) $(RELEASED)/ldpc_engine/
+	[ -f $(RELEASED)/ldpc_engine/final.odb ] || cp -p $(addprefix $(ENGINE)/,final.odb final.def final.v final.gds synth.v) $(RELEASED)/ldpc_engine/
 	@$(foreach corner,ss ff,rm -f $(CAPTURE_ECO)/delays_$(corner).txt; \
 	$(CAPTURE_DELAYS) TOP=$(RELEASED)/ldpc_top NETLISTS="$(RELEASED)/ldpc_top/final.v $(ENGINE)/final.v" SPEF=$(RELEASED)/ldpc_top/final.spef \
 	CORNER=$(corner) CORNER_LIBS="$(CHECK_LIBS_$(corner))" DELAYS_OUT=$(CAPTURE_ECO)/delays_$(corner).txt \
@@ -391,6 +389,7 @@ capture-eco:
 	$(LAYOUT) flow/top_finish.tcl > $(CAPTURE_ECO)/finish.log 2>&1 || (tail -20 $(CAPTURE_ECO)/finish.log; exit 1)
 	$(MAKE) --no-print-directory gds-top
 
+# The sign-off runs start here, beside the locked limits, and read the copy's layouts.
 signoff-eco-engine:
 	signoff run eco/ldpc_engine.toml -j $(SIGNOFF_THREADS) --out $(BUILD)/signoff/ldpc_engine
 
@@ -669,6 +668,16 @@ check-chain-links-top: $(TOP_NETLIST) $(ENGINE_NETLIST) tests/netlist/chain_link
 	python3 tests/netlist/chain_links.py --level ldpc_top --top ldpc_top --chains 20 \
 	--tsv $(OWN_TOP)/chain_links.tsv $(TOP_NETLIST) $(ENGINE_NETLIST)
 
+# UNCHANGED ENGINE
+# The ECO leaves the engine as released: its DEF, netlist and GDS in the copy must equal the
+# released files byte for byte. The sign-off's frozen table compares its netlist only, because
+# the sign-off refuses a start layout that is the final layout itself.
+.PHONY: check-eco-engine
+check-eco-engine:
+	@status=0; for kind in def v gds; do \
+	if cmp -s $(ENGINE)/final.$$kind $(RELEASED)/ldpc_engine/final.$$kind; then echo "engine final.$$kind as released, PASS"; \
+	else echo "engine final.$$kind differs from $(RELEASED)/ldpc_engine or is missing, FAIL"; status=1; fi; done; exit $$status
+
 # TEST-MODE CLOCKS
 # In test mode, each engine's lane registers must take scan_clk within the spread of its core
 # registers at SS and FF, measured flat. The lane clock pin's source latency in the engine's
@@ -722,7 +731,7 @@ clock-lane-report: check-clocks-engine check-clocks-top
 # ALL OWN CHECKS
 OWN_STEPS := check-scan-engine check-reset-engine check-sync-stages-engine check-chain-links-engine check-clocks-engine \
 	check-flat-timing-engine check-scan-top check-reset-top check-sync-stages-top check-chain-links-top check-channels \
-	check-clocks-top check-capture-clocks check-flat-timing check-views
+	check-clocks-top check-capture-clocks check-flat-timing check-views check-eco-engine
 
 own-checks:
 	@mkdir -p $(OWN)
@@ -798,6 +807,10 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS) $(GATE_DUTY)/workload.log
 	$(call expect_failure,sync_second_stage_tied,has its SE tied to 1.b0,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/second_stage_tied/ldpc_engine.v)
 	$(call expect_failure,word_reader_tied,FAIL word reader D of u_loader.queue.0..0.* has its SE tied,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/word_reader_tied/ldpc_engine.v)
 	$(call expect_failure,chain_lockup_bypassed,FAIL ldpc_engine chain 0: .* without a lockup latch,$(OWN_MAKE) check-chain-links-engine ENGINE_NETLIST=$(OWN_BAD)/lockup_bypass/ldpc_engine.v OWN_ENGINE=$(OWN_BAD)/lockup_bypass)
+	@mkdir -p $(OWN_BAD)/engine_changed/ldpc_engine && cp $(RELEASED)/ldpc_engine/final.v $(RELEASED)/ldpc_engine/final.gds \
+	$(OWN_BAD)/engine_changed/ldpc_engine/ && sed '$$s/^END DESIGN/# moved\nEND DESIGN/' $(RELEASED)/ldpc_engine/final.def \
+	> $(OWN_BAD)/engine_changed/ldpc_engine/final.def
+	$(call expect_failure,engine_changed,engine final.def differs,$(OWN_MAKE) check-eco-engine RELEASED=$(OWN_BAD)/engine_changed)
 	$(call expect_failure,capture_clocks_released,check u_engine[0-3]_lane_after_first_core ss .* FAIL,$(OWN_MAKE) check-capture-clocks TOP=$(RELEASED)/ldpc_top OWN_TOP=$(OWN_BAD)/capture_clocks_released)
 	$(call expect_failure,flat_capture_released,check hold_slack_capture ss .* FAIL,$(OWN_MAKE) check-flat-timing FLAT_MODES=capture TOP=$(RELEASED)/ldpc_top OWN_TOP=$(OWN_BAD)/flat_capture_released)
 	grep -v '^BENCH PASS' $(GATE_DUTY)/workload.log > $(OWN_BAD)/duty_failed_run.log

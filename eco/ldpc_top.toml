@@ -1,11 +1,12 @@
 include = "signoff/ldpc_top.limits.toml"
 design = "design.json"
 
-# The released top, and the ECO's layout of it with the scan clock delayed at the lane clock muxes.
+# The released top, and the ECO's layout of it with the scan clock delayed at the lane clock muxes,
+# in the copy that make eco-layouts builds.
 [vars]
-layout = "build/ldpc_top"
-released = "build/released/ldpc_top"
-engine = "build/ldpc_engine"
+layout = "build/eco/tree/build/ldpc_top"
+released = "build/eco/tree/build/released/ldpc_top"
+engine = "build/eco/tree/build/ldpc_engine"
 
 # MODES
 [[mode]]
@@ -104,7 +105,7 @@ gds = "$layout/final.gds"
 # FROZEN
 # The ECO adds the scan clock's delay chains in the lane buffers' fence and routes their nets.
 [frozen]
-start = "$released/final.odb"
+start = "$released/final.def"
 keep = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
 reason = "the scan capture ECO adds buffer chains on the scan clock's branches to the lane clock muxes and nothing else"
 
