@@ -6,8 +6,9 @@ The plan was reviewed against the requirements before design work began, by
 reviewers who had no part in it. They worked concrete cases through it and
 reported the faults they could show. A second review of the top's behaviour
 followed and settled six further cases. One more finding came up when the RTL
-was written, four more in the review of the change of the clock roots, and four in the
-review of the clock gating of release 1.1. Every finding is below with its failing case, its severity, the
+was written, four more in the review of the change of the clock roots, four in the
+review of the clock gating of release 1.1, and three in the review of scan capture
+for release 1.2. Every finding is below with its failing case, its severity, the
 fix now in the specification, and the test or run that is to cover it.
 
 Engine bench runs are prefixed ``engine``, top bench runs ``top``.
@@ -354,6 +355,67 @@ power workload has a sleep.
      - The output enable includes "a dropped or truncated codeword waits to
        be reported".
      - engine ``truncation`` and ``overrun``, top ``overrun_trunc``
+
+Change review: scan capture (release 1.2)
+=========================================
+
+Release 1.1 timed func and shift only. In capture every register takes
+``scan_clk`` through the root muxes, so the lane and core clocks of an engine,
+asynchronous in func, become one clock whose two pins the top reaches at
+different times. The plan's scan capture change (a delay on the ``scan_clk``
+branch to each lane root mux, made as an ECO of the 1.1 top) was reviewed
+against the requirements and the 1.1 figures, with nothing run for the review.
+It gave three findings. The review also noted that in capture ``cfg_clk`` and
+``core_clk`` take ``scan_clk`` from muxes side by side, as in shift, which 1.1
+already times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 28 20
+
+   * - no.
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 22
+     - The lane muxes select on ``test_mode``, so the delay retimes shift
+       too. A chain link from a ``core_clk`` flop into a ``lane_clk`` flop
+       has no lockup latch and, with the pins balanced, loses the lead that
+       kept its hold in 1.1.
+     - high
+     - Every chain link between the two domains is listed from the stitched
+       netlists. Each engine has one lane-to-core link, through its lockup
+       latch, and none from core to lane, since stitching puts each chain's
+       lane flops first. No second mux and no engine ECO are needed.
+     - ``make check-chain-links-engine`` and ``-top`` (bad input: a bypassed
+       lockup latch, and the pytest netlists); flat shift at SS and FF; the
+       shift simulation through every chain on the ECO's netlists
+   * - 23
+     - One source latency on the engine's ``lane_clk`` cannot be right at
+       both corners, so a lane-to-core reader that fails on the die can pass
+       the engine's own capture check at the other corner.
+     - medium
+     - The engine's test-mode constraints name the lane pin as a clock of
+       its own with a source latency for each corner, the earliest and
+       latest pin difference over the four engines as measured on the ECO's
+       top. The value file is checked against a new measurement.
+     - engine sign-off in capture and shift at SS, TT and FF;
+       ``make check-capture-clocks``; flat capture at SS and FF
+   * - 24
+     - In capture each synchronizer's second stage loads the first stage's
+       value, which the first stage took at the last shift edge without a
+       hold check, so a pattern that predicts the second stage can fail on a
+       good die.
+     - medium
+     - The first stages were timed in shift with the pins balanced. Every
+       one still misses hold at FF (by up to 32 ps flat), because its data
+       comes straight from a register of the other tree and the two trees
+       share only the ``scan_clk`` port. The shift exception keeps the first
+       stages and drops the FIFO-word readers, which now meet hold. Pattern
+       generation treats each first stage as unknown after a shift.
+     - flat shift without the first-stage exception (run record of scan
+       capture); ``make check-sync-stages-engine``; integration notes
 
 Smaller points
 ==============

@@ -292,11 +292,26 @@ Test
      - 1
      - ``scan_clk`` at every register, through a mux at each of the top's
        six clock roots
+   * - ``capture``
+     - 1
+     - 0
+     - one ``scan_clk`` pulse at every register, through the same muxes
 
 Every clock gate is an ICG with ``scan_en`` on its test enable, so in shift
 all gates are open and every register takes ``scan_clk``. No gate is in a
-chain. In capture, which is not signed off, a gate follows its functional
-enable.
+chain. In capture a gate follows its functional enable. Both test modes are
+signed off from release 1.2 (specification, Test-mode timing).
+
+A pattern is shifted in, given exactly one capture pulse on ``scan_clk`` with
+``scan_en`` at 0, and shifted out. ``scan_en`` must change while ``scan_clk``
+is low, and ``test_mode`` stays at 1 throughout. Pattern generation must treat
+the first stage of every data synchronizer as unknown after a shift, so that
+the second stage is unknown after the capture pulse and is masked in the
+unloaded pattern. These are the 10 second stages of each engine's lane FIFO
+(``u_lane.u_fifo.u_write_pointer_sync``, ``u_read_pointer_sync``,
+``u_ack_sync`` and ``u_hold_sync``, register ``sync_out``). Their first stages
+miss hold in shift by up to 32 ps at FF, flat, because they are fed straight
+from registers of the other clock tree.
 
 The block has 20 chains. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's
 (735 flops each), and bits 4K+7 to 4K+4 are engine K's (2,057, 2,057, 2,057
@@ -304,10 +319,17 @@ and 2,054 flops). All four of the top's chains invert from ``scan_in`` to
 ``scan_out`` (chain trace of the 1.1 layouts).
 Reset synchronizers and the first stage of each data synchronizer are not in
 the chains. A lockup latch sits where a chain passes from a lane clock
-domain to ``core_clk``. The tester applies every input 2 ns after the
-``scan_clk`` edge and strobes every output 2 ns before the next one, with the
-functional inputs held still. Capture is not a signed-off mode, so the SoC's
-test flow must time capture itself.
+domain to ``core_clk``, and no chain passes from ``core_clk`` to a lane clock.
+In both test modes the tester applies every input 2 ns after the ``scan_clk``
+edge and strobes every output 2 ns before the next one, with the functional
+inputs held still in shift.
+
+An engine alone is timed in the test modes with the ``lane_clk`` pin as a clock
+of its own (``scan_lane_clk``), whose source latency is the pin difference that
+the top delivers (specification, Test-mode clocks). An SoC that times the
+engine on its own in capture must read ``constraints/ldpc_engine_capture.sdc``
+once per corner with ``SIGNOFF_ROLE`` set to slow, typical or fast and
+``CAPTURE_LATENCY`` naming the latency file.
 
 Views
 =====
@@ -329,14 +351,14 @@ that names each file, its corner or mode, its checksum and the commit.
      - a timing model of each routed level, written in one session per corner
        from the functional constraints without the ports' driving cell, so
        that no arc counts it. The engine's view keeps ``scan_en`` free and the
-       scan ports' arcs, so one view serves both modes.
+       scan ports' arcs, so one view serves every mode.
    * - netlists
      - the routed netlist with the scan chains, and the synthesized netlist
        before scan insertion, of each level
    * - SPEF
      - one extraction of each routed level; the kit has one set of RC rules,
        so it serves all three corners
-   * - SDC of ``func`` and ``shift``
+   * - SDC of ``func``, ``shift`` and ``capture``
      - the top's constraints read on the routed top and written back by the
        timer with the reference registers resolved, so that they read
        without the sign-off's helper. They time every port the same on the

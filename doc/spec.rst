@@ -861,7 +861,7 @@ Clocking
    * - ``scan_clk``
      - 10.0 ns
      - top pin
-     - every register, in shift mode only
+     - every register, in shift and capture
 
 ``cfg_clk`` is a generated clock at its own port, divided by 2 from the
 ``core_clk`` port and in phase with it. Transfers between the two domains are
@@ -871,10 +871,33 @@ ports are timed against ``cfg_clk`` at the port. The lane clocks are
 asynchronous to ``core_clk`` and to each other, and a lane clock runs
 continuously while its lane reset is high.
 
-There are two modes. In ``func``, ``test_mode`` and ``scan_en`` are 0. In
-``shift`` both are 1, and a clock mux (``ldpc_clock_mux``) at each clock root
-of the top selects ``scan_clk`` for every register. Capture is not a
-signed-off mode.
+There are three modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - registers take
+   * - ``func``
+     - 0
+     - 0
+     - D, on their functional clocks
+   * - ``shift``
+     - 1
+     - 1
+     - SI, on ``scan_clk``
+   * - ``capture``
+     - 1
+     - 0
+     - D, on one ``scan_clk`` pulse
+
+The requirements name ``func`` and ``shift``. ``capture`` is our own mode,
+signed off from release 1.2 with its own constraints at both levels. In both
+test modes a clock mux (``ldpc_clock_mux``) at each clock root of the top
+selects ``scan_clk`` for every register, and the clock gates follow their
+functional enables in ``capture`` (their test enable is ``scan_en``).
 
 The top has six muxes. The ``core_clk`` mux stands beside the ``core_clk`` pin
 and feeds the top's own registers and the four engines' ``core_clk`` pins. The
@@ -882,14 +905,18 @@ and feeds the top's own registers and the four engines' ``core_clk`` pins. The
 line from ``lane_clkK`` to engine K's ``lane_clk`` pin, in place of the lane
 buffer that the data bits pass. The engine has no scan clock pin, no
 ``test_mode`` pin and no mux, so its clock pins carry the mode's clock and its
-timing view has the same clock pins in both modes. The engine's own shift
-constraints define ``scan_clk`` on ``core_clk`` and ``lane_clk``.
+timing view has the same clock pins in every mode. From release 1.2 the
+``scan_clk`` input of each lane mux comes through a delay chain beside the mux
+(Test-mode clocks).
 
 Port reference
 --------------
 
 The port budgets of ``core_clk`` and ``cfg_clk``, and of ``scan_clk`` in
-shift, count from the mean clock arrival at the top's own registers. Those are
+shift and capture, count from the mean clock arrival at the top's own
+registers. In both test modes the tester applies every input 2 ns after the
+``scan_clk`` edge and strobes every output 2 ns before the next edge, the lane
+ports and ``scan_in`` included. Those are
 the registers at the ports: every functional port of the top is registered in
 the top, and the engines' registers face no top port except the scan chains'
 ends. The SoC therefore takes the top's registers as switching at that mean.
@@ -1402,37 +1429,89 @@ the top's mesh between the bumps.
      -
      - 1 (1.0 mW)
 
-Shift-mode timing
------------------
+Test-mode clocks
+----------------
 
-In shift both of an engine's clock pins carry ``scan_clk``, but they are not
-balanced: ``core_clk`` comes through the top's mux and trunk, and
-``lane_clk`` from its lane mux beside the lane pins. The engine's own shift
-constraints time both pins at the same instant, and at the top the lane pins
-take ``scan_clk`` some hundreds of picoseconds before the core pins. Two
-groups of lane-to-core paths carry values that are never used in shift, and
-their hold is removed in shift at the engine and in our flat check:
+In both test modes an engine's two clock pins carry ``scan_clk``, from
+different branches of the top: ``core_clk`` through the ``core_clk`` mux and
+the trunk, ``lane_clk`` through the lane's mux at the south edge. Up to release
+1.1 the lane registers took the edge 142 to 327 ps before the engine's core
+registers at SS and 92 to 183 ps before at FF, the lane nearest the
+``scan_clk`` pin (lane 3) the earliest. From release 1.2 each lane mux takes
+``scan_clk`` through a chain of LVT clock buffers (``BUFx4``) placed beside it,
+of 5, 7, 9 and 11 buffers for lanes 0 to 3, so that engine K's lane registers
+take the edge within the spread of its core registers at SS and FF. The chains
+were added by an ECO on the routed 1.1 top, which placed and routed nothing
+else. Nothing on the functional path changes, because the muxes select the
+lane clocks in ``func``.
 
-- the first stage of each data synchronizer, which is out of every chain and
-  whose only reader is a scan flop's D pin, taking SI in shift;
-- the lane FIFO's words into the loader's queue registers and, through the
-  head entry's marker bits (release 1.1), into the loader's ``awake`` flag and
-  the read side's pointers, all scan flops whose D is unused in shift.
+The engine's test-mode constraints name the ``lane_clk`` pin as a clock of its
+own (``scan_lane_clk``) with the edges of ``scan_clk`` and a source latency for
+the corner. Its early and late values are the smallest and largest difference
+between the ``lane_clk`` and ``core_clk`` pin arrivals over the four engines,
+measured on the top's layout with the early arrival of one pin against the
+late arrival of the other.
 
-A structural check of the routed netlist (``make check-sync-stages-engine``)
-reads the two groups from the shift constraints and proves both rules. Chains
-that pass from the ``lane_clk`` flops to the ``core_clk`` flops do so through
-a lockup latch, which holds the bit for half a ``scan_clk`` period.
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - lane pin after core pin (ps)
+   * - SS
+     - 44.9 to 176.5
+   * - TT
+     - 37.7 to 131.1
+   * - FF
+     - 28.8 to 103.5
+
+The values are generated into ``constraints/ldpc_engine_capture_latency.tcl``
+and checked against a new measurement by ``make check-capture-clocks``, which
+also checks each engine's lane registers against the spread of its core
+registers.
+
+Test-mode timing
+----------------
+
+In ``shift`` and ``capture`` the lane and core trees of an engine share only
+the ``scan_clk`` pin, so a hold check between them carries the 5% derates of
+both whole trees, about 67 ps at SS and 38 ps at FF, where a path inside one
+tree carries only those of the branches below their common buffer. The
+FIFO words meet hold at their readers (the loader's queue, its ``awake`` flag
+and the read side's pointers) with the lane clock delayed. Every synchronizer
+first stage is fed straight from a register of the other tree, and each still
+misses hold at FF, by up to 32 ps in the flat check. A first stage is out of
+every chain and its only reader is a scan flop:
+
+- in ``shift`` that reader takes SI, so the first stage's value is never
+  shifted out. Its hold is removed in shift, and its value after a shift is
+  unknown. The capture pulse then loads that unknown value into the second
+  stage, so pattern generation must treat each first stage as unknown after a
+  shift (Scan).
+- in ``capture`` the value that the pulse loads into the first stage is read
+  only at the next edge, a shift edge, where the reader takes SI. Its hold is
+  removed in capture too.
+
+The released shift constraints also removed hold from the FIFO words into
+their readers. That exception is dropped from release 1.2, whose shift
+constraints keep only the first stages. A structural check of the routed
+netlist (``make check-sync-stages-engine``) reads the first stages and, in the
+released shift constraints, the word readers, from each constraint file and
+proves that every path from a first stage ends at the D pin of a scan flop
+whose SE comes from ``scan_en``. Chains that pass from the ``lane_clk`` flops
+to the ``core_clk`` flops do so through a lockup latch, which holds the bit for
+half a ``scan_clk`` period and serves either order of the two clocks. No chain
+passes from ``core_clk`` to ``lane_clk`` (``make check-chain-links-engine``).
 
 The engine's timing view is written with ``scan_en`` free and the scan ports'
 arcs kept, so the top times ``scan_in``, ``scan_out`` and ``scan_en`` at the
-engine's pins in both modes. Shift across the hierarchy is also timed by our
-flat check (``make check-flat-timing``), which reads both levels' netlists
-and parasitics, counts the ports from the reference above, and leaves out hold
-at the D pins of scan flops in shift. With ``scan_en`` at 1 the scan flop's
-next state is SI alone (the kit's Liberty gives QN the next state (!D * !SE) +
-(!D * !SI) + (SE * !SI)), but the Liberty's hold check on D has no condition.
-Each level's own shift constraints keep that check.
+engine's pins in every mode. The test modes across the hierarchy are also
+timed by our flat check (``make check-flat-timing``), which reads both levels'
+netlists and parasitics, counts the ports from the reference above, reads the
+engine's first-stage exceptions inside each engine instance, and leaves out
+hold at the D pins of scan flops in shift. With ``scan_en`` at 1 the scan
+flop's next state is SI alone (the kit's Liberty gives QN the next state
+(!D * !SE) + (!D * !SI) + (SE * !SI)), but the Liberty's hold check on D has
+no condition. Each level's own shift constraints keep that check.
 
 Scan
 ====
@@ -1460,6 +1539,14 @@ traces each flop's clock through the gates to its port.
 Flops are swapped after the floorplan and stitched by location after global
 placement. In the RTL the engine's ``scan_out`` is tied to 0. Our own script
 simulates a shift through every chain.
+
+A test pattern is shifted in with ``test_mode`` and ``scan_en`` at 1, given
+one ``scan_clk`` pulse with ``scan_en`` at 0 (capture), and shifted out with
+``scan_en`` at 1 again. ``scan_en`` changes while ``scan_clk`` is low. The
+second stage of every data synchronizer (the FIFO's write and read pointers,
+its reset acknowledge and hold flag, 10 bits in each engine) must be taken as
+unknown in the unloaded pattern, because the capture pulse loads it from a
+first stage whose value after the shift is not timed.
 
 Budgets
 =======

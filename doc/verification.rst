@@ -518,6 +518,39 @@ is checked in the RTL and by scripts of our own:
   activity file without the gates' outputs, and both bad inputs are in
   ``make own-checks-bad-inputs``.
 
+Scan capture (release 1.2)
+==========================
+
+Release 1.2 changes no RTL and no bench. Both benches passed unchanged in the
+sign-off runs of ``eco/``, with the same figures as in 1.1. The ECO's checks
+are our own scripts, each run on the ECO's layouts by ``make own-checks`` and
+once on a bad input by ``make own-checks-bad-inputs``:
+
+- Chain links (``make check-chain-links-engine`` and ``-top``). Every scan
+  link between the lane and core domains, traced from the stitched netlists.
+  A lane-to-core link must pass a lockup latch on the lane clock, and no
+  core-to-lane link may exist. Bad input: the engine's netlist with the chain
+  0 lockup latch bypassed. The pytest adds netlists with a bypassed latch, a
+  latch on the wrong clock, a core-to-lane link and an untraced clock.
+- Test-mode clocks (``make check-capture-clocks``). Each engine's lane
+  registers against the spread of its core registers at SS and FF, flat, and
+  the engine's lane latency file against a new measurement at SS, TT and FF.
+  Bad input: the released top.
+- Flat timing in the three modes (``make check-flat-timing``). Bad input: the
+  released top in capture, which misses hold by 225.8 ps at SS.
+- The unchanged engine (``make check-eco-engine``). The ECO's engine DEF,
+  netlist and GDS against the released files, byte for byte. Bad input: a
+  released DEF with one line added.
+- Synchronizer structure (``make check-sync-stages-engine``) now reads the
+  released shift constraints, the shift constraints for the delayed lane
+  clock and the capture constraints, and proves the first-stage rule for
+  each.
+
+The shift simulation through every chain (``make check-scan-top``) passed on
+the ECO's netlists, so the delay chains did not break a shift at zero delay.
+The chains' timing in shift is left to the flat check, since the simulation
+has no delays.
+
 Limits
 ======
 

@@ -12,8 +12,9 @@ The 1.0 layouts are the release build's, and their DEF files have the SHA-256 th
 sign-off runs record (b9cb5155... engine, 135d89b0... top). The 1.1 netlists and SPEF were
 copied from the build of the "engine sign-off run, clock gating" and the "top sign-off run,
 clock gating" (DEF 732e0017... engine, 5bfc86ef... top). The release worktree target
-(``make release-layouts``) was not run, so the rebuild of the 1.0 layouts from commit 56dce53
-is untried.
+(``make release-layouts``) was not run for these two runs. It was run later, for the run on the
+layouts of commit 8e5c031 below and in the release run of release 1.1 (``release.rst``), and
+rebuilt the 1.0 layouts from commit 56dce53 with the release's DEF files.
 
 Window
 ------
