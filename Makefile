@@ -317,6 +317,7 @@ include tools/equivalence.mk
 # and the target fails at the end if any step did. release is the same target.
 SIGNOFF_THREADS ?= 8
 SIGNOFF_SUMMARY := $(BUILD)/signoff/summary.txt
+ECO_TREE := $(BUILD)/eco/tree
 IN_ECO_TREE = $(MAKE) --no-print-directory -C $(ECO_TREE)
 SIGNOFF_STEPS := "$(MAKE) gds-engine engine-views gds-top" \
 	"$(MAKE) eco-layouts" \
@@ -349,7 +350,6 @@ release: signoff
 # stages whose inputs it changes. The ECO then delays the scan clock at the top's lane clock
 # muxes on the routed top (make capture-eco), and the copy's make finishes, writes the GDS and
 # hands off the result as it would the flow's own layouts.
-ECO_TREE := $(BUILD)/eco/tree
 .PHONY: eco eco-layouts capture-eco signoff-eco-engine signoff-eco-top
 
 eco: eco-layouts signoff-eco-engine signoff-eco-top
