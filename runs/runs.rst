@@ -221,3 +221,43 @@ where a cell says "(flow)"; DRC counts the router's markers and the sign-off dec
      - 0
      - 9,046 / 2,091
      - clock_gating.rst, release.rst
+   * - capture timing of the 1.1 layouts (before the ECO)
+     - both
+     - GDS of 1.1, timing only; engine capture hold fails, flat capture fails
+     - +130.0 / +116.6
+     - 0
+     - engine -150.1 and flat -145.0 in capture at FF
+     - none
+     - not run
+     - 29,119 / 9,046 synthesized
+     - scan_capture.rst
+   * - scan capture ECO on the routed 1.1 top
+     - ldpc_top
+     - ECO routed, 32 buffers in four chains
+     - +116.6
+     - 0
+     - flat capture +7.2 at FF
+     - none
+     - 0 (router)
+     - 9,046 / 2,094
+     - scan_capture.rst
+   * - engine sign-off run, scan capture ECO
+     - ldpc_engine
+     - GDS, SIGNOFF PASS
+     - +130.0
+     - 0
+     - +6.7 at FF (func), +2.1 (shift, capture)
+     - none
+     - 0
+     - 29,119 / 5,517
+     - scan_capture.rst
+   * - top sign-off run, scan capture ECO
+     - ldpc_top
+     - GDS, SIGNOFF OPEN (mutants pending)
+     - +116.6
+     - 0
+     - +9.9 at FF in each mode
+     - none
+     - 0
+     - 9,046 / 2,094
+     - scan_capture.rst
