@@ -1,6 +1,15 @@
 include = "signoff/ldpc_top.limits.toml"
 design = "design.json"
 
+# PATIENCE
+# Every tool's time-out, times ten, for a design of the top's size. In the 1.2 top run each
+# survivor's mutant proofs stopped at their limits of processor time, 53 s for the set-aside
+# analysis and 20 s for the equivalence proof, with no verdict. With patience at 10, and at 30 in a
+# trial, both limits and each bench run's limit stayed as they were, and so did the verdicts
+# (runs/top_mutants.rst). The key stays for the other tools' time-outs, which the command's help
+# says it multiplies; those were not measured.
+patience = 10
+
 # The released top, and the ECO's layout of it with the scan clock delayed at the lane clock muxes,
 # in the copy that make eco-layouts builds.
 [vars]
