@@ -728,10 +728,30 @@ clock-lane-report: check-clocks-engine check-clocks-top
 	for level in ldpc_engine ldpc_top; do echo; echo "::"; echo; sed 's/^/    /' $(OWN)/$$level/clock_report.txt; done; } \
 	> runs/clock_lane_report.rst
 
+# MUTANT PROOFS
+# Sequential proofs of the top's mutant survivors, with more time than the sign-off command's
+# proof takes on a design of the top's size (runs/top_mutants.rst). Each mutant is written into a
+# copy of the RTL and proved against the RTL at the engine, or at the top with the engines cut at
+# their pins. The target fails unless each listed mutant ends PROOF EQUIVALENT.
+MUTANT_PROOFS := $(OWN)/mutant_proofs
+PROVED_MUTANTS := 12 25
+MUTANT_PROOF_FILES := tests/formal/mutant_proof.py tests/formal/boxes.v tests/formal/gates.v
+.PHONY: check-mutant-proofs
+
+check-mutant-proofs: $(MUTANT_PROOF_FILES)
+	@rm -rf $(MUTANT_PROOFS) && mkdir -p $(MUTANT_PROOFS)
+	@for n in $(PROVED_MUTANTS); do \
+		python3 tests/formal/mutant_proof.py $$n --out $(MUTANT_PROOFS)/$$n --seconds 900 > $(MUTANT_PROOFS)/$$n.txt 2>&1 & \
+	done; wait; failed=0; \
+	for n in $(PROVED_MUTANTS); do \
+		cat $(MUTANT_PROOFS)/$$n.txt; \
+		tail -n 1 $(MUTANT_PROOFS)/$$n.txt | grep -q '^PROOF EQUIVALENT' || { echo "FAIL mutant $$n is not proved"; failed=1; }; \
+	done; [ $$failed -eq 0 ]
+
 # ALL OWN CHECKS
 OWN_STEPS := check-scan-engine check-reset-engine check-sync-stages-engine check-chain-links-engine check-clocks-engine \
 	check-flat-timing-engine check-scan-top check-reset-top check-sync-stages-top check-chain-links-top check-channels \
-	check-clocks-top check-capture-clocks check-flat-timing check-views check-eco-engine
+	check-clocks-top check-capture-clocks check-flat-timing check-views check-eco-engine check-mutant-proofs
 
 own-checks:
 	@mkdir -p $(OWN)
@@ -813,6 +833,8 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS) $(GATE_DUTY)/workload.log
 	$(call expect_failure,engine_changed,engine final.def differs,$(OWN_MAKE) check-eco-engine RELEASED=$(OWN_BAD)/engine_changed)
 	$(call expect_failure,capture_clocks_released,check u_engine[0-3]_lane_after_first_core ss .* FAIL,$(OWN_MAKE) check-capture-clocks TOP=$(RELEASED)/ldpc_top OWN_TOP=$(OWN_BAD)/capture_clocks_released)
 	$(call expect_failure,flat_capture_released,check hold_slack_capture ss .* FAIL,$(OWN_MAKE) check-flat-timing FLAT_MODES=capture TOP=$(RELEASED)/ldpc_top OWN_TOP=$(OWN_BAD)/flat_capture_released)
+	$(call expect_failure,mutant_proof_engine,^PROOF DIFFERS,python3 tests/formal/mutant_proof.py live --out $(OWN_BAD)/mutant_live --seconds 900)
+	$(call expect_failure,mutant_proof_top,^PROOF DIFFERS,python3 tests/formal/mutant_proof.py live_top --out $(OWN_BAD)/mutant_live_top --seconds 900)
 	grep -v '^BENCH PASS' $(GATE_DUTY)/workload.log > $(OWN_BAD)/duty_failed_run.log
 	echo 'set "::so::activity(core_clk)" {2e+09 0.5}' > $(OWN_BAD)/duty_no_gates.tcl
 	$(call expect_failure,duty_failed_run,did not end with BENCH PASS,python3 flow/gate_duty.py --edges workload=$(OWN_BAD)/duty_failed_run.log)
