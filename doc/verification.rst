@@ -597,18 +597,31 @@ engine run, and every run passed.
   final one.
 
 The top survivors below survived every top run in the last mutant group.
-The draw of release 1.1 moved with the new RTL text: its whole-level
-survivors are 4, 9, 11, 12, 20, 21 and 25, its control survivors 90 and 91.
-Each entry gives both numbers where the change repeats one of 1.0.
-Their reasons were worked out from the RTL, and for mutant 3 from the
-schedule model, and not proved. We looked at each again for the last change
-and found no stimulus at the pins that shows it.
+The draw of release 1.1, which 1.2 keeps, has the whole-level survivors 4, 9,
+11, 12, 20, 21 and 25 and the control survivors 90 and 91. Each entry gives
+both numbers where the change repeats one of 1.0.
+
+For each of them the sign-off command's verdict is survivor, with its proof
+undecided: its first analysis stopped at its limit of 53 s of processor time
+(for 11 it found, in its model, a difference in frame 0), and its equivalence
+proof against the whole top stopped at its limit of 20 s. The 1.2 run and
+the runs with ``patience = 10`` and 30 gave the same (runs record "Top mutant
+survivors and the proofs' time"). The project's own proof
+(``tests/formal/mutant_proof.py``, with the time it needs) proved 12 and 25
+equivalent: neither changes an output, a memory pin or a cut register's
+input, from any input sequence (``make check-mutant-proofs``). On 4, 9, 11,
+20 and 21 it was still undecided after 45 minutes each, and bounded model
+checking found no difference within 25 to 192 cycles. The reasons given for those
+five, and for 90 and 91, were worked out from the RTL, and for mutant 3 from
+the schedule model, and are not proved. No stimulus at the pins that shows
+any of them was found.
 
 - A posterior read enable stuck at 1 (top mutant 10 of 1.0, 11 of 1.1) only reads words that
   no output uses. The decoder and the output unit take the read data in the
   cycle after their own read, so the extra reads never reach them.
 - The guard of the edge queue's pop (11 of 1.0, 12 of 1.1) repeats a condition that
-  the read issue already needs.
+  the read issue already needs. The own proof at the engine shows that the
+  mutant changes no output (signal correspondence leaves no register).
 - The pending bit of posterior word 50 never set in the scoreboard of engine
   3 (3 of 1.0; mutant 4 of 1.1 is the same expression in the same engine, and
   its report names no word). Word 50 exists only in the codes of 1944 bits, and in
@@ -667,5 +680,6 @@ and found no stimulus at the pins that shows it.
   passes every edge, as no gate did in 1.0. Every register behind it loads
   under its own conditions, and those that load in every cycle (the queue's
   fill and ``run``) take the value they hold while the gate is closed, so
-  the ports see no change. The sign-off command's proof of such an enable did
-  not finish on the whole top.
+  the ports see no change. The sign-off command's proof stopped at its limit
+  on the whole top. The own proof at the top, with the engines cut at their
+  pins, shows in 12 s that the mutant changes no output.
