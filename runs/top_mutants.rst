@@ -193,6 +193,7 @@ of 20; the mutant group took 2,756 s at 4 cores), coverage passing, and the same
 figures as release 1.2 (setup +116.6 ps, hold +9.9 ps, 193.96 mW).
 
 The equivalence checker of the flow was tried on mutant 12 at the engine (the RTL's reference
-against a synthesized netlist of the mutant copy, registers free, compared after the reset): it
-refuses a reference as candidate, and with a netlist it was still searching at 420 s of its
-900 s budget when this record was written; its answer is not part of these figures.
+against a synthesized netlist of the mutant copy, registers free, compared after the reset). It
+refuses a reference as candidate. With the netlist it ended INCONCLUSIVE (exit 2) when its
+900 s budget ran out: it found no relation between the registers, and no trace. The own proof
+above, with open tools, therefore stands for this step.
