@@ -732,16 +732,19 @@ clock-lane-report: check-clocks-engine check-clocks-top
 # Sequential proofs of the top's mutant survivors, with more time than the sign-off command's
 # proof takes on a design of the top's size (runs/top_mutants.rst). Each mutant is written into a
 # copy of the RTL and proved against the RTL at the engine, or at the top with the engines cut at
-# their pins. The target fails unless each listed mutant ends PROOF EQUIVALENT.
+# their pins (12, 25); or the state that reads its change is shown unreachable in the engine (21);
+# or its module is proved by induction beside its mutant copy (20). The target fails unless each
+# listed mutant ends PROOF EQUIVALENT. The slowest, 21, took 20 minutes.
 MUTANT_PROOFS := $(OWN)/mutant_proofs
-PROVED_MUTANTS := 12 25
-MUTANT_PROOF_FILES := tests/formal/mutant_proof.py tests/formal/boxes.v tests/formal/gates.v
+PROVED_MUTANTS := 12 20 21 25
+MUTANT_PROOF_FILES := tests/formal/mutant_proof.py tests/formal/boxes.v tests/formal/gates.v \
+	tests/formal/record_queue_pair.sv
 .PHONY: check-mutant-proofs
 
 check-mutant-proofs: $(MUTANT_PROOF_FILES)
 	@rm -rf $(MUTANT_PROOFS) && mkdir -p $(MUTANT_PROOFS)
 	@for n in $(PROVED_MUTANTS); do \
-		python3 tests/formal/mutant_proof.py $$n --out $(MUTANT_PROOFS)/$$n --seconds 900 > $(MUTANT_PROOFS)/$$n.txt 2>&1 & \
+		python3 tests/formal/mutant_proof.py $$n --out $(MUTANT_PROOFS)/$$n --seconds 3600 > $(MUTANT_PROOFS)/$$n.txt 2>&1 & \
 	done; wait; failed=0; \
 	for n in $(PROVED_MUTANTS); do \
 		cat $(MUTANT_PROOFS)/$$n.txt; \
@@ -835,6 +838,8 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS) $(GATE_DUTY)/workload.log
 	$(call expect_failure,flat_capture_released,check hold_slack_capture ss .* FAIL,$(OWN_MAKE) check-flat-timing FLAT_MODES=capture TOP=$(RELEASED)/ldpc_top OWN_TOP=$(OWN_BAD)/flat_capture_released)
 	$(call expect_failure,mutant_proof_engine,^PROOF DIFFERS,python3 tests/formal/mutant_proof.py live --out $(OWN_BAD)/mutant_live --seconds 900)
 	$(call expect_failure,mutant_proof_top,^PROOF DIFFERS,python3 tests/formal/mutant_proof.py live_top --out $(OWN_BAD)/mutant_live_top --seconds 900)
+	$(call expect_failure,mutant_proof_pair,^PROOF DIFFERS,python3 tests/formal/mutant_proof.py live_queue --out $(OWN_BAD)/mutant_live_queue --seconds 900)
+	$(call expect_failure,mutant_proof_unread,^PROOF UNDECIDED .* reaches the state,python3 tests/formal/mutant_proof.py live_unread --out $(OWN_BAD)/mutant_live_unread --seconds 900)
 	grep -v '^BENCH PASS' $(GATE_DUTY)/workload.log > $(OWN_BAD)/duty_failed_run.log
 	echo 'set "::so::activity(core_clk)" {2e+09 0.5}' > $(OWN_BAD)/duty_no_gates.tcl
 	$(call expect_failure,duty_failed_run,did not end with BENCH PASS,python3 flow/gate_duty.py --edges workload=$(OWN_BAD)/duty_failed_run.log)

@@ -21,8 +21,17 @@ design, but a difference may be one that no real input sequence reaches. ABC the
 miter's output never rises (induction and property-directed reachability), or finds a trace where
 it does, within the time given.
 
+Two other methods serve mutants that the miter leaves undecided (each is described at its
+function):
+
+- unread: the mutant changes a value that the design reads only in one state, and the model of
+  the design as written is shown never to reach that state;
+- pair: the mutant lies in one small module, whose two copies run side by side with free inputs
+  in a wrapper (tests/formal/*_pair.sv) that asserts equal outputs and the invariants that make
+  the claim inductive.
+
 Usage: mutant_proof.py NAME [--out DIR] [--seconds N]   (NAME: a key of MUTANTS)
-The last line is one of PROOF EQUIVALENT, PROOF DIFFERS (frame K), PROOF UNDECIDED (N s).
+The last line is one of PROOF EQUIVALENT, PROOF DIFFERS, PROOF UNDECIDED or PROOF ERROR.
 """
 
 import argparse
@@ -76,7 +85,8 @@ MUTANTS = {
         new="  assign pop        = head_pop && 1'b1;",
         about="guard of the edge queue's pop stuck at 1"),
     "20": dict(
-        level="engine", file="rtl/engine/ldpc_record_queue.sv",
+        level="module", top="ldpc_record_queue", pair="record_queue_pair.sv",
+        file="rtl/engine/ldpc_record_queue.sv",
         old=("      if (reset) begin\n        kind[i]  <= RECORD_DECODED;\n        bank[i]  <= 1'b0;\n"
              "        count[i] <= '0;\n      end else if (append && tail == POINTER_WIDTH'(i)) begin\n"
              "        kind[i]  <= push_kind;\n        bank[i]  <= push_bank;\n"
@@ -90,6 +100,8 @@ MUTANTS = {
         about="record queue's counts left out of the core reset"),
     "21": dict(
         level="engine", file="rtl/engine/ldpc_bank_manager.sv",
+        # older_full is read only in start_bank, and only when both banks are FULL (state 2).
+        unread=[("u_bank_manager.state[0]", None, 0b010010)],
         old="    if (reset || flush) begin\n      older_full <= 1'b0;",
         new="    if (!reset || flush) begin\n      older_full <= 1'b0;",
         about="reset term of the older-bank flag's clear inverted"),
@@ -98,7 +110,21 @@ MUTANTS = {
         old="  assign stream_enable = clock_on | stream_pending;",
         new="  assign stream_enable = clock_on | 1'b1;",
         about="stream clock gate's enable stuck at 1"),
+    # A queue mutant whose counts start at 2: the pair proof must find it.
+    "live_queue": dict(
+        level="module", top="ldpc_record_queue", pair="record_queue_pair.sv",
+        file="rtl/engine/ldpc_record_queue.sv",
+        old="        count[i] <= COUNT_WIDTH'(1);\n",
+        new="        count[i] <= COUNT_WIDTH'(2);\n",
+        about="record queue entries appended with a count of 2 (a bad input for this check)"),
     # A mutant that the output shows at once: the check must find it (make check-mutant-proofs-bad).
+    # A state that the design as written reaches soon: a bank loading. Claimed unread, it must
+    # be found (a bad input for the unread proof).
+    "live_unread": dict(
+        level="engine", file="rtl/engine/ldpc_bank_manager.sv",
+        unread=[("u_bank_manager.state[0]", 0, 1), ("u_bank_manager.state[0]", 1, 0),
+                ("u_bank_manager.state[0]", 2, 0)],
+        about="a bank loading, claimed unreachable (a bad input for the unread proof)"),
     "live": dict(
         level="engine", file="rtl/engine/ldpc_loader.sv",
         old="  assign entry_ready = drop || (awake && !queue_valid[1]);",
@@ -381,9 +407,11 @@ def yosys(out, tag, lines):
         fail(f"Yosys step {tag} failed; see {out}/{tag}.log")
 
 
-def prepare(tree, level, out, tag):
-    top = "ldpc_engine" if level == "engine" else "ldpc_top"
-    files = ENGINE_FILES if level == "engine" else TOP_FILES
+def prepare(tree, mutant, out, tag):
+    level = mutant["level"]
+    top = mutant.get("top", "ldpc_engine" if level in ("engine", "module") else "ldpc_top")
+    clock = mutant.get("clock", "core_clk")
+    files = TOP_FILES if level == "top" else ENGINE_FILES
     design = read_design(tree, top, files, out, tag)
     hold_inputs(design, top)
     write_model(design, os.path.join(out, f"{tag}_held.json"))
@@ -391,10 +419,151 @@ def prepare(tree, level, out, tag):
         f"read_json {tag}_held.json", "opt_expr", "opt_clean", "async2sync", "dffunmap",
         "opt_expr", "opt_clean", f"write_json {tag}_plain.json"])
     design = json.load(open(os.path.join(out, f"{tag}_plain.json")))
-    counts = one_clock(design, top, "core_clk")
+    counts = one_clock(design, top, clock)
     design["modules"] = {top: design["modules"][top]}
     write_model(design, os.path.join(out, f"{tag}_model.json"))
     return top, counts
+
+
+# UNREAD PROOF
+# Some mutants change a register or a condition that is read only in one state of the design as
+# written. If the design as written never reaches that state, the mutant's copy runs the same as
+# long as it doesn't either, so it never does, and no output can differ. The state is a
+# conjunction of nets of the model (name, bit or None, value); ABC's gate-level abstraction
+# followed by property-directed reachability proves it unreachable, on an abstraction that only
+# frees more of the model, while bounded model checking looks for a trace into it.
+def unread_proof(mutant, gold_tree, out, began, seconds):
+    top, counts = prepare(gold_tree, mutant, out, "gold")
+    print(f"model: {counts['gated']} gated registers to enables, {counts['memories']} memories, "
+          f"{counts['cut']} registers on other clocks cut")
+    design = json.load(open(os.path.join(out, "gold_model.json")))
+    m = Module(design, top)
+    terms = []
+    for name, bit, value in mutant["unread"]:
+        net = m.module["netnames"].get(name)
+        if net is None:
+            fail(f"no net {name} in the model")
+        bits = net["bits"] if bit is None else [net["bits"][bit]]
+        if value >= 1 << len(bits):
+            fail(f"{value} does not fit the {len(bits)} bits of {name}")
+        y = m.bits(1)
+        m.cell("$eq", dict(A_SIGNED=0, B_SIGNED=0, A_WIDTH=len(bits), B_WIDTH=len(bits), Y_WIDTH=1),
+               dict(A=bits, B=[str((value >> i) & 1) for i in range(len(bits))], Y=y),
+               dict(A="input", B="input", Y="output"))
+        terms.append(y[0])
+    reached = m.all_of(terms)
+    for name in [n for n, p in m.module["ports"].items() if p["direction"] == "output"]:
+        del m.module["ports"][name]
+    m.port("reached", "output", [reached])
+    write_model(design, os.path.join(out, "unread.json"))
+    yosys(out, "unread", [
+        "read_json unread.json", f"hierarchy -top {top}", "opt_expr", "opt_clean",
+        "setundef -undriven -zero", "techmap", "opt_expr", "opt_clean", "aigmap", "opt_clean",
+        "stat", "write_aiger unread.aig"])
+    remaining = max(120, seconds - int(time.time() - began))
+    engines = {
+        # The abstraction is built to a fixed depth, so that a run repeats exactly.
+        "gla": f"read_aiger unread.aig; zero; &get; &scl; &gla -F {mutant.get('gla_frames', 220)} "
+               f"-T {remaining}; &gla_derive; &put; pdr -T {remaining}",
+        "bmc": f"read_aiger unread.aig; zero; bmc3 -T {remaining}",
+    }
+    running = {}
+    for name, command in engines.items():
+        log = open(os.path.join(out, f"{name}.log"), "w")
+        running[name] = subprocess.Popen(["yosys-abc", "-c", command], cwd=out, stdout=log,
+                                         stderr=subprocess.STDOUT)
+    verdict = None
+    while running and verdict is None:
+        time.sleep(5)
+        for name in list(running):
+            if running[name].poll() is None:
+                continue
+            del running[name]
+            text = open(os.path.join(out, f"{name}.log")).read()
+            frame = re.search(r"asserted in frame (\d+)", text)
+            if name == "bmc" and frame:
+                verdict = ("PROOF UNDECIDED ({elapsed} s, the design as written reaches the state "
+                           f"that reads the change, in frame {frame.group(1)})")
+            elif name == "gla" and re.search(r"^Property proved", text, re.M):
+                verdict = "PROOF EQUIVALENT ({elapsed} s, the state that reads the change is unreachable)"
+    for process in running.values():
+        process.kill()
+    elapsed = int(time.time() - began)
+    if verdict is None:
+        print(f"PROOF UNDECIDED ({elapsed} s)")
+        return 1
+    print(verdict.format(elapsed=elapsed))
+    return 0 if "EQUIVALENT" in verdict else 1
+
+
+# PAIR PROOF
+# For a mutant of one small module, the module and its mutant copy run side by side with shared,
+# free inputs in a wrapper (tests/formal/*_pair.sv) that asserts equal outputs in every cycle,
+# together with invariants that make the claim inductive. Yosys's temporal induction then proves
+# every assertion from a start of zeros. Free inputs cover every use of the module, so a proof
+# holds for each instance in the design.
+def pair_script(mutant, gold_tree, renamed, wrapper, top, out, tag, last, defines=""):
+    lines = [
+        f"read_slang --top {top} --single-unit --ignore-timing {defines}"
+        f"-I{gold_tree}/rtl/common {gold_tree}/rtl/common/ldpc_pkg.sv "
+        f"{os.path.join(gold_tree, mutant['file'])} {renamed} {wrapper}",
+        f"hierarchy -top {top}",
+        "proc", "flatten", "memory -nomap", "memory_map", "opt_clean", "async2sync", "dffunmap",
+        "opt_clean", "stat", last,
+    ]
+    script = os.path.join(out, f"{tag}.ys")
+    open(script, "w").write("\n".join(lines) + "\n")
+    log = os.path.join(out, f"{tag}.log")
+    if run(["yosys", "-s", script], log, out) != 0:
+        fail(f"Yosys stopped; see {log}")
+    text = open(log).read()
+    asserts = re.search(r"^\s+(\d+)\s+\$assert$", text, re.M)
+    if asserts is None or int(asserts.group(1)) == 0:
+        fail(f"no assertion was read from {wrapper}; see {log}")
+    return text, int(asserts.group(1))
+
+
+def pair_proof(mutant, gold_tree, gate_tree, out, began, steps=12, claim_frames=8):
+    top = mutant["top"]
+    path = os.path.join(gate_tree, mutant["file"])
+    text = open(path).read()
+    if text.count(f"module {top}") != 1:
+        fail(f"module {top} is not found once in the mutant copy of {mutant['file']}")
+    renamed = os.path.join(out, f"{top}_mutant.sv")
+    open(renamed, "w").write(text.replace(f"module {top}", f"module {top}_mutant"))
+    wrapper = os.path.join(HERE, mutant["pair"])
+    top_name = re.search(r"^module (\w+)", open(wrapper).read(), re.M)
+    if top_name is None:
+        fail(f"no module in {wrapper}")
+    wrapper_top = top_name.group(1)
+    text, count = pair_script(mutant, gold_tree, renamed, wrapper, wrapper_top, out, "pair",
+                              f"sat -tempinduct -prove-asserts -set-init-zero -maxsteps {steps}")
+    print(f"pair: {count} assertions, claim and invariants")
+    elapsed = int(time.time() - began)
+    if re.search(r"Induction step proven: SUCCESS", text):
+        print(f"PROOF EQUIVALENT ({elapsed} s, by induction on the pair)")
+        return 0
+    if re.search(r"model found for base case: FAIL", text):
+        # An assertion fails from the start: the claim alone, checked over a bounded number of
+        # frames, tells a difference at the outputs from a false invariant.
+        step = re.findall(r"\[base case (\d+)\]", text)
+        failed_at = int(step[-1]) - 1 if step else "?"
+        text, count = pair_script(mutant, gold_tree, renamed, wrapper, wrapper_top, out, "claim",
+                                  f"sat -seq {claim_frames} -prove-asserts -set-init-zero",
+                                  defines="-DCLAIM_ONLY ")
+        elapsed = int(time.time() - began)
+        if re.search(r"model found: FAIL", text):
+            print(f"PROOF DIFFERS (the claim alone fails within {claim_frames} frames, {elapsed} s)")
+            return 1
+        if re.search(r"no model found: SUCCESS", text):
+            print(f"PROOF UNDECIDED ({elapsed} s, an invariant fails in frame {failed_at}; "
+                  f"the claim alone holds for {claim_frames} frames)")
+            return 1
+        fail(f"no verdict in {out}/claim.log")
+    if re.search(r"Reached maximum number of time steps", text):
+        print(f"PROOF UNDECIDED ({elapsed} s, induction not closed in {steps} steps)")
+        return 1
+    fail(f"no verdict in {out}/pair.log")
 
 
 def main():
@@ -409,10 +578,17 @@ def main():
     began = time.time()
     print(f"mutant proof {args.name}: {mutant['about']} ({mutant['file']}, {mutant['level']})")
 
+    if "unread" in mutant:
+        if "old" in mutant:
+            make_copy("gate", out, mutant)          # the change must still match the RTL
+        gold_tree = make_copy("gold", out, None)
+        return unread_proof(mutant, gold_tree, out, began, args.seconds)
     gold_tree = make_copy("gold", out, None)
     gate_tree = make_copy("gate", out, mutant)
-    top, counts = prepare(gold_tree, mutant["level"], out, "gold")
-    _, counts_gate = prepare(gate_tree, mutant["level"], out, "gate")
+    if "pair" in mutant:
+        return pair_proof(mutant, gold_tree, gate_tree, out, began)
+    top, counts = prepare(gold_tree, mutant, out, "gold")
+    _, counts_gate = prepare(gate_tree, mutant, out, "gate")
     print(f"model: {counts['gated']} gated registers to enables, {counts['memories']} memories, "
           f"{counts['cut']} registers on other clocks cut, {counts['engine_pins']} engine pins cut")
     if counts != counts_gate:
