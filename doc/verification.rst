@@ -606,19 +606,31 @@ undecided: its first analysis stopped at its limit of 53 s of processor time
 (for 11 it found, in its model, a difference in frame 0), and its equivalence
 proof against the whole top stopped at its limit of 20 s. The 1.2 run and
 the runs with ``patience = 10`` and 30 gave the same (runs record "Top mutant
-survivors and the proofs' time"). The project's own proof
-(``tests/formal/mutant_proof.py``, with the time it needs) proved 12 and 25
-equivalent: neither changes an output, a memory pin or a cut register's
-input, from any input sequence (``make check-mutant-proofs``). On 4, 9, 11,
-20 and 21 it was still undecided after 45 minutes each, and bounded model
-checking found no difference within 25 to 192 cycles. The reasons given for those
-five, and for 90 and 91, were worked out from the RTL, and for mutant 3 from
-the schedule model, and are not proved. No stimulus at the pins that shows
-any of them was found.
+survivors and the proofs' time"). The project's own proofs
+(``tests/formal/mutant_proof.py``, with the time they need, ``make
+check-mutant-proofs``) show that four of the seven change no output from any
+input sequence. 12 and 25 are proved by a sequential miter: neither changes
+an output, a memory pin or a cut register's input. 21 is proved by showing
+that the engine as written never reaches the one state that reads the
+changed flag (both banks FULL), so the mutant's copy never departs from it.
+20 is proved by induction on the record queue and its mutant copy side by
+side, with free inputs and invariants that tie the counts inside the queue's
+window. On 4, 9 and 11 the miter was still undecided after 45 minutes each,
+with no difference within 38 to 192 cycles; on 4 and 9 the unread-state
+method, tried with a 900 s limit, found only traces on its abstraction that
+may not be real. The reasons given below for 4, 9 and 11, and for 90 and
+91, were worked out from the RTL, and for mutant 3 from the schedule model,
+and are not proved. No stimulus at the pins that shows any of them was
+found.
 
 - A posterior read enable stuck at 1 (top mutant 10 of 1.0, 11 of 1.1) only reads words that
-  no output uses. The decoder and the output unit take the read data in the
-  cycle after their own read, so the extra reads never reach them.
+  no output uses. The macro's read clock is still gated by the read enable or
+  by reset and flush, so the extra reads happen only in reset and flush
+  cycles. The output unit takes the read data only in the cycle after its own
+  read. The decoder's posterior register loads in every cycle while the
+  decoder runs, so it can hold an extra read's word, but only in the cycle
+  after a reset or flush, which also clear the valid bits of its pipeline, so
+  no issued read uses that word.
 - The guard of the edge queue's pop (11 of 1.0, 12 of 1.1) repeats a condition that
   the read issue already needs. The own proof at the engine shows that the
   mutant changes no output (signal correspondence leaves no register).
@@ -639,10 +651,12 @@ any of them was found.
   padding delimiters take 2^21 octets, one more than the largest PSDU_LEN.
 - The record queue's counts left out of the core reset (20 of 1.0 and 1.1). The
   head, tail and fill of the queue are still reset, and a count is written
-  when its entry is appended, before it is read.
+  when its entry is appended, before it is read. The pair proof shows it
+  (runs record "Top mutant survivors and the proofs' time").
 - The older-bank flag cleared in every cycle (21 of 1.0; 21 of 1.1 inverts the
   reset term of the flag's clear, which clears it in every cycle as well) is read only
-  when both banks wait for the decoder, which two banks never reach.
+  when both banks wait for the decoder, which two banks never reach. The
+  unread-state proof shows that the engine never reaches that state.
 - ``ctl_abort`` stuck at 0 (control 90 of 1.0 and 1.1) leaves the engines and the drain
   running after an abort. The parser has stopped at the abort word and the
   collect discards engine beats once the PPDU is over, and the next ARM

@@ -143,6 +143,72 @@ clock's domain is cut rather than simulated, and a memory's read data is free ra
 word written. The first two only add freedom at the cut; the third adds freedom to both copies
 alike.
 
+Unread-state and pair proofs
+----------------------------
+
+The miter leaves 4, 9, 11, 20 and 21 undecided, so two further methods of
+``tests/formal/mutant_proof.py`` were written for them.
+
+- Unread state. Each of 4, 9 and 21 changes a value that the design reads only in one state: the
+  older-bank flag of 21 is read only when both banks are FULL; the pending bit of word 50 (4)
+  only when it is set while the scoreboard checks word 50; the last-beat condition of 9 is the
+  state itself (a full beat made by the last chunk with a fill sum of 64). The mutant's copy runs
+  exactly as the design as written until the first cycle in that state, so if the design as
+  written never reaches it, no output can differ. The method builds the engine's one-clock model
+  of the design as written (the same model as above), marks the state, and runs ABC's gate-level
+  abstraction to a fixed depth of 220 frames, then property-directed reachability on the
+  abstraction, beside bounded model checking of the full model. The abstraction only frees more
+  of the model, so a proof on it holds for the design; a trace on it may not be real.
+- Pair. Mutant 20 lies in the record queue alone. The queue and its mutant copy run side by side
+  in a wrapper (``tests/formal/record_queue_pair.sv``) with every input free, which asserts equal
+  outputs in every cycle together with invariants: equal pointers, fill, kinds and banks, the
+  fill within the depth, the tail at the head plus the fill, and equal counts in every entry
+  between head and tail. Yosys's temporal induction proves all of them from a start of zeros.
+  With free inputs the proof holds in every instance of the queue.
+
+Bad inputs (``make own-checks-bad-inputs``): ``live_queue`` (entries appended with a count of 2)
+ends PROOF DIFFERS, with the claim alone failing within 8 frames; ``live_unread`` (a bank
+LOADING, claimed unreachable) ends with the state reached in frame 10 (65 s). A false invariant
+in a copy of the wrapper (fill at most 7) ended PROOF UNDECIDED, the claim alone holding for 8
+frames; that copy is not kept.
+
+Runs, at one thread per engine, on this machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - method
+     - result
+   * - 20
+     - pair, 20 assertions
+     - PROOF EQUIVALENT by induction in 2 s
+   * - 21
+     - unread state (both banks FULL)
+     - PROOF EQUIVALENT in 1,193 s: the abstraction took 1,112 s to its 220 frames (16 of them
+       stable), and reachability proved the state unreachable on it in 10 s
+   * - 4
+     - unread state (pending bit 50 set while word 50 is checked), tried by hand on the same
+       model with the same ABC commands, but with a 900 s limit on the abstraction in place of
+       its depth
+     - undecided: the abstraction reached frame 29 only, and reachability on it found a trace in
+       frame 43 that may not be real; bounded model checking of the full model, stopped after
+       about 35 minutes, had found no trace
+   * - 9
+     - unread state (the condition itself), the same way
+     - undecided: abstraction to frame 81, a trace on it in frame 108 that may not be real;
+       bounded model checking of the full model, stopped after about 35 minutes, had found no
+       trace
+   * - 11
+     - not tried with either method
+     - the read data that the stuck enable changes (a read in reset and flush cycles) is loaded
+       by the decoder's free-running posterior register, and what then reads it is deep in the
+       pipeline, so no single unread state was found to name
+
+An earlier try at 20 ran the miter on the record queue alone (280 registers): it was undecided
+after 900 s (no difference in 15 frames), since the counts outside the window differ between the
+copies and no simple correspondence covers that; the pair's window invariant does.
+
 Verdicts
 --------
 
@@ -155,12 +221,14 @@ Verdicts
      - time of own proof
    * - 4
      - survivor, undecided at its limits
-     - undecided; bounded model checking found no difference in 38 frames
-     - 2,700 s (45 min), then stopped
+     - undecided; bounded model checking found no difference in 38 frames; the unread state
+       undecided as well
+     - 2,700 s (45 min), then stopped; unread state 900 s
    * - 9
      - survivor, undecided at its limits
-     - undecided; bounded model checking found no difference in 192 frames
-     - 2,700 s (45 min), then stopped
+     - undecided; bounded model checking found no difference in 192 frames; the unread state
+       undecided as well
+     - 2,700 s (45 min), then stopped; unread state 900 s
    * - 11
      - survivor, undecided at its limits; the first analysis found a difference in frame 0
      - undecided; bounded model checking found no difference in 38 frames
@@ -171,19 +239,21 @@ Verdicts
      - 192 s, 163 s of it reading and modelling
    * - 20
      - survivor, undecided at its limits
-     - undecided; bounded model checking found no difference in 25 frames
-     - 2,700 s (45 min), then stopped
+     - miter undecided (no difference in 25 frames); **equivalent** by the pair proof
+     - miter 2,700 s, then stopped; pair 2 s
    * - 21
      - survivor, undecided at its limits
-     - undecided; bounded model checking found no difference in 26 frames
-     - 2,700 s (45 min), then stopped
+     - miter undecided (no difference in 26 frames); **equivalent** by the unread-state proof
+     - miter 2,700 s, then stopped; unread state 1,193 s
    * - 25
      - survivor, undecided at its limits
      - equivalent, by signal correspondence (no register left)
      - 12 s at the top with the engines cut
 
-No survivor was shown to differ, by the command or by an own proof, so none gave a new test to
-write (the bench is unchanged, and so are its coverage and control figures). Since the command
+So own proofs show that four of the seven survivors (12, 20, 21 and 25) change no output from
+any input sequence; the sign-off command's verdict on each is still survivor, undecided at its
+limits, and the command has no way to take an own proof. No survivor was shown to differ, by the
+command or by an own proof, so none gave a new test to write (the bench is unchanged, and so are its coverage and control figures). Since the command
 replaced none, no replacement mutant was drawn. The top stays SIGNOFF OPEN on
 ``ldpc_top:mutants:all`` at 23 of 30.
 
@@ -197,3 +267,8 @@ against a synthesized netlist of the mutant copy, registers free, compared after
 refuses a reference as candidate. With the netlist it ended INCONCLUSIVE (exit 2) when its
 900 s budget ran out: it found no relation between the registers, and no trace. The own proof
 above, with open tools, therefore stands for this step.
+
+The engine, unchanged since release 1.2, was run again (``signoff run eco/ldpc_engine.toml -j 8``
+on the ECO's layouts, 13 minutes): SIGNOFF PASS with 30 checks passed, mutants 28 of 30 and 17 of
+20, coverage 97.6% of lines and 97.2% of branches, setup +130.0 ps and hold +2.1 ps, as in 1.2.
+The locked limits in ``signoff/`` are byte for byte those of the lock.
