@@ -272,3 +272,8 @@ The engine, unchanged since release 1.2, was run again (``signoff run eco/ldpc_e
 on the ECO's layouts, 13 minutes): SIGNOFF PASS with 30 checks passed, mutants 28 of 30 and 17 of
 20, coverage 97.6% of lines and 97.2% of branches, setup +130.0 ps and hold +2.1 ps, as in 1.2.
 The locked limits in ``signoff/`` are byte for byte those of the lock.
+
+On the ECO's layouts, with the proofs above in place, ``make own-checks`` passed 17 of 17 (the
+mutant proofs: 12 in 203 s, 20 in 1 s, 21 in 1,453 s beside the other proofs, 25 in 15 s), and
+``make own-checks-bad-inputs`` rejected all 31 bad inputs, the four of the mutant proofs
+included. The test command on a clean clone passed 9 of 9 in 841 s.
