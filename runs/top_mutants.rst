@@ -205,6 +205,13 @@ Runs, at one thread per engine, on this machine:
        by the decoder's free-running posterior register, and what then reads it is deep in the
        pipeline, so no single unread state was found to name
 
+A second try at 4 and 9 ran the same method from the project's script (the unread states
+above given to it by hand, not kept in it) with the abstraction allowed 300 frames and 88 minutes,
+side by side. Neither abstraction reached its depth: 9's stopped at frame 189 (20 of them
+stable) and reachability on it found a trace in frame 212 that may not be real; 4's stopped at
+frame 31. Bounded model checking of the full model found no trace into either state, in 223
+frames for 9 and in 113 for 4. Both stay undecided.
+
 An earlier try at 20 ran the miter on the record queue alone (280 registers): it was undecided
 after 900 s (no difference in 15 frames), since the counts outside the window differ between the
 copies and no simple correspondence covers that; the pair's window invariant does.
