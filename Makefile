@@ -729,32 +729,52 @@ clock-lane-report: check-clocks-engine check-clocks-top
 	> runs/clock_lane_report.rst
 
 # MUTANT PROOFS
-# Sequential proofs of the top's mutant survivors, with more time than the sign-off command's
-# proof takes on a design of the top's size (runs/top_mutants.rst). Each mutant is written into a
-# copy of the RTL and proved against the RTL at the engine, or at the top with the engines cut at
-# their pins (12, 25); or the state that reads its change is shown unreachable in the engine (21);
-# or its module is proved by induction beside its mutant copy (20). The target fails unless each
-# listed mutant ends PROOF EQUIVALENT. The slowest, 21, took 20 minutes.
-MUTANT_PROOFS := $(OWN)/mutant_proofs
+# An analysis behind the reasons that the verification document gives for the top's mutant
+# survivors, and not a sign-off check: the sign-off command's verdict on each mutant is the one
+# that counts, and neither make signoff nor make ci runs this target (runs/top_mutants.rst). Each
+# mutant is written into a copy of the RTL and proved against the RTL at the engine, or at the top
+# with the engines cut at their pins (12, 25); or the state that reads its change is shown
+# unreachable in the engine (21); or its module is proved by induction beside its mutant copy
+# (20). The target fails unless each listed mutant ends PROOF EQUIVALENT and each of the four live
+# mutants, one for each way of proving, is found. The slowest proof, 21, takes about 25 minutes.
+MUTANT_PROOFS := $(BUILD)/mutant_proofs
 PROVED_MUTANTS := 12 20 21 25
 MUTANT_PROOF_FILES := tests/formal/mutant_proof.py tests/formal/boxes.v tests/formal/gates.v \
 	tests/formal/record_queue_pair.sv
-.PHONY: check-mutant-proofs
+.PHONY: mutant-proofs mutant-proofs-survivors mutant-proofs-bad-inputs
 
-check-mutant-proofs: $(MUTANT_PROOF_FILES)
-	@rm -rf $(MUTANT_PROOFS) && mkdir -p $(MUTANT_PROOFS)
+mutant-proofs:
+	@failed=0; \
+	$(OWN_MAKE) mutant-proofs-survivors || failed=1; \
+	$(OWN_MAKE) mutant-proofs-bad-inputs || failed=1; \
+	[ $$failed -eq 0 ] && echo "mutant proofs: $(words $(PROVED_MUTANTS)) survivors proved, every live mutant found"
+
+mutant-proofs-survivors: $(MUTANT_PROOF_FILES)
+	@rm -rf $(MUTANT_PROOFS)/survivors && mkdir -p $(MUTANT_PROOFS)/survivors
 	@for n in $(PROVED_MUTANTS); do \
-		python3 tests/formal/mutant_proof.py $$n --out $(MUTANT_PROOFS)/$$n --seconds 3600 > $(MUTANT_PROOFS)/$$n.txt 2>&1 & \
+		python3 tests/formal/mutant_proof.py $$n --out $(MUTANT_PROOFS)/survivors/$$n --seconds 3600 > $(MUTANT_PROOFS)/survivors/$$n.txt 2>&1 & \
 	done; wait; failed=0; \
 	for n in $(PROVED_MUTANTS); do \
-		cat $(MUTANT_PROOFS)/$$n.txt; \
-		tail -n 1 $(MUTANT_PROOFS)/$$n.txt | grep -q '^PROOF EQUIVALENT' || { echo "FAIL mutant $$n is not proved"; failed=1; }; \
+		cat $(MUTANT_PROOFS)/survivors/$$n.txt; \
+		tail -n 1 $(MUTANT_PROOFS)/survivors/$$n.txt | grep -q '^PROOF EQUIVALENT' || { echo "FAIL mutant $$n is not proved"; failed=1; }; \
 	done; [ $$failed -eq 0 ]
+
+# Live mutants that the proofs must find, one for each way of proving: the engine miter, the top
+# miter, the pair and the unread state.
+mutant-proofs-bad-inputs: OWN_BAD = $(MUTANT_PROOFS)/bad_inputs
+mutant-proofs-bad-inputs: $(MUTANT_PROOF_FILES)
+	@rm -rf $(OWN_BAD) && mkdir -p $(OWN_BAD)
+	$(call expect_failure,mutant_proof_engine,^PROOF DIFFERS,python3 tests/formal/mutant_proof.py live --out $(OWN_BAD)/mutant_live --seconds 900)
+	$(call expect_failure,mutant_proof_top,^PROOF DIFFERS,python3 tests/formal/mutant_proof.py live_top --out $(OWN_BAD)/mutant_live_top --seconds 900)
+	$(call expect_failure,mutant_proof_pair,^PROOF DIFFERS,python3 tests/formal/mutant_proof.py live_queue --out $(OWN_BAD)/mutant_live_queue --seconds 900)
+	$(call expect_failure,mutant_proof_unread,^PROOF UNDECIDED .* reaches the state,python3 tests/formal/mutant_proof.py live_unread --out $(OWN_BAD)/mutant_live_unread --seconds 900)
+	@if [ -f $(OWN_BAD)/accepted ]; then echo "live mutants not found: $$(cat $(OWN_BAD)/accepted)"; exit 1; fi
+	@echo "every live mutant found"
 
 # ALL OWN CHECKS
 OWN_STEPS := check-scan-engine check-reset-engine check-sync-stages-engine check-chain-links-engine check-clocks-engine \
 	check-flat-timing-engine check-scan-top check-reset-top check-sync-stages-top check-chain-links-top check-channels \
-	check-clocks-top check-capture-clocks check-flat-timing check-views check-eco-engine check-mutant-proofs
+	check-clocks-top check-capture-clocks check-flat-timing check-views check-eco-engine
 
 own-checks:
 	@mkdir -p $(OWN)
@@ -836,10 +856,6 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS) $(GATE_DUTY)/workload.log
 	$(call expect_failure,engine_changed,engine final.def differs,$(OWN_MAKE) check-eco-engine RELEASED=$(OWN_BAD)/engine_changed)
 	$(call expect_failure,capture_clocks_released,check u_engine[0-3]_lane_after_first_core ss .* FAIL,$(OWN_MAKE) check-capture-clocks TOP=$(RELEASED)/ldpc_top OWN_TOP=$(OWN_BAD)/capture_clocks_released)
 	$(call expect_failure,flat_capture_released,check hold_slack_capture ss .* FAIL,$(OWN_MAKE) check-flat-timing FLAT_MODES=capture TOP=$(RELEASED)/ldpc_top OWN_TOP=$(OWN_BAD)/flat_capture_released)
-	$(call expect_failure,mutant_proof_engine,^PROOF DIFFERS,python3 tests/formal/mutant_proof.py live --out $(OWN_BAD)/mutant_live --seconds 900)
-	$(call expect_failure,mutant_proof_top,^PROOF DIFFERS,python3 tests/formal/mutant_proof.py live_top --out $(OWN_BAD)/mutant_live_top --seconds 900)
-	$(call expect_failure,mutant_proof_pair,^PROOF DIFFERS,python3 tests/formal/mutant_proof.py live_queue --out $(OWN_BAD)/mutant_live_queue --seconds 900)
-	$(call expect_failure,mutant_proof_unread,^PROOF UNDECIDED .* reaches the state,python3 tests/formal/mutant_proof.py live_unread --out $(OWN_BAD)/mutant_live_unread --seconds 900)
 	grep -v '^BENCH PASS' $(GATE_DUTY)/workload.log > $(OWN_BAD)/duty_failed_run.log
 	echo 'set "::so::activity(core_clk)" {2e+09 0.5}' > $(OWN_BAD)/duty_no_gates.tcl
 	$(call expect_failure,duty_failed_run,did not end with BENCH PASS,python3 flow/gate_duty.py --edges workload=$(OWN_BAD)/duty_failed_run.log)

@@ -1,38 +1,5 @@
 #!/usr/bin/env python3
-"""Sequential equivalence proof of one RTL mutant against the RTL, at the engine or the top.
-
-The mutant is written into a copy of the RTL as a text change (MUTANTS below). Both copies are
-read and flattened by Yosys, and this script then turns them into one-clock models:
-
-- the functional inputs stay free in every cycle, resets included, and every register starts at
-  zero;
-- scan_en, test_mode and scan_in are held at 0, as in the functional mode;
-- a register behind a clock gate loads only in cycles where the gate's enable (ENA or SE) is 1,
-  which is what the gate does;
-- a memory keeps its read register, which loads a free value on each read (the same value in both
-  copies), and its write pins, read address and, for a single-port memory, address are compared
-  as outputs;
-- registers on other clocks (lane_clk, cfg_clk) are cut: each one's output is a free input shared
-  by both copies, and its input is compared as an output; at the top, each engine is cut the same
-  way at its pins.
-
-Every cut gives the copies more freedom, never less, so a proof on the model holds for the
-design, but a difference may be one that no real input sequence reaches. ABC then proves the
-miter's output never rises (induction and property-directed reachability), or finds a trace where
-it does, within the time given.
-
-Two other methods serve mutants that the miter leaves undecided (each is described at its
-function):
-
-- unread: the mutant changes a value that the design reads only in one state, and the model of
-  the design as written is shown never to reach that state;
-- pair: the mutant lies in one small module, whose two copies run side by side with free inputs
-  in a wrapper (tests/formal/*_pair.sv) that asserts equal outputs and the invariants that make
-  the claim inductive.
-
-Usage: mutant_proof.py NAME [--out DIR] [--seconds N]   (NAME: a key of MUTANTS)
-The last line is one of PROOF EQUIVALENT, PROOF DIFFERS, PROOF UNDECIDED or PROOF ERROR.
-"""
+"""Usage: mutant_proof.py NAME [--out DIR] [--seconds N]   (NAME: a key of MUTANTS)"""
 
 import argparse
 import json
@@ -117,7 +84,6 @@ MUTANTS = {
         old="        count[i] <= COUNT_WIDTH'(1);\n",
         new="        count[i] <= COUNT_WIDTH'(2);\n",
         about="record queue entries appended with a count of 2 (a bad input for this check)"),
-    # A mutant that the output shows at once: the check must find it (make check-mutant-proofs-bad).
     # A state that the design as written reaches soon: a bank loading. Claimed unread, it must
     # be found (a bad input for the unread proof).
     "live_unread": dict(
@@ -125,6 +91,7 @@ MUTANTS = {
         unread=[("u_bank_manager.state[0]", 0, 1), ("u_bank_manager.state[0]", 1, 0),
                 ("u_bank_manager.state[0]", 2, 0)],
         about="a bank loading, claimed unreachable (a bad input for the unread proof)"),
+    # A mutant that the output shows at once: the check must find it (make mutant-proofs).
     "live": dict(
         level="engine", file="rtl/engine/ldpc_loader.sv",
         old="  assign entry_ready = drop || (awake && !queue_valid[1]);",
