@@ -604,24 +604,27 @@ both numbers where the change repeats one of 1.0.
 For each of them the sign-off command's verdict is survivor, with its proof
 undecided: its first analysis stopped at its limit of 53 s of processor time
 (for 11 it found, in its model, a difference in frame 0), and its equivalence
-proof against the whole top stopped at its limit of 20 s. The 1.2 run and
-the runs with ``patience = 10`` and 30 gave the same (runs record "Top mutant
-survivors and the proofs' time"). The project's own proofs
-(``tests/formal/mutant_proof.py``, with the time they need, ``make
-check-mutant-proofs``) show that four of the seven change no output from any
-input sequence. 12 and 25 are proved by a sequential miter: neither changes
-an output, a memory pin or a cut register's input. 21 is proved by showing
-that the engine as written never reaches the one state that reads the
-changed flag (both banks FULL), so the mutant's copy never departs from it.
-20 is proved by induction on the record queue and its mutant copy side by
-side, with free inputs and invariants that tie the counts inside the queue's
-window. On 4, 9 and 11 the miter was still undecided after 45 minutes each,
-with no difference within 38 to 192 cycles; on 4 and 9 the unread-state
-method, tried with a 900 s limit, found only traces on its abstraction that
-may not be real. The reasons given below for 4, 9 and 11, and for 90 and
-91, were worked out from the RTL, and for mutant 3 from the schedule model,
-and are not proved. No stimulus at the pins that shows any of them was
-found.
+proof against the whole top stopped at its limit of 20 s. The 1.2 run and the
+runs with ``patience = 10`` and 30 gave the same (runs record "Top mutant
+survivors and the proofs' time"). That verdict is the one that counts, and the
+top's figure stays 23 of 30. Behind the reasons below stands an analysis of
+the project's own: proofs with the time they need
+(``tests/formal/mutant_proof.py``), which ``make signoff`` and ``make ci`` do
+not run. ``make mutant-proofs`` runs those of the four survivors proved and
+checks that the proofs find four live mutants. The proofs show that four of
+the seven change no output from any input sequence. 12 and 25 are proved by a
+sequential miter: neither changes an output, a memory pin or a cut register's
+input. 21 is proved by showing that the engine as written never reaches the
+one state that reads the changed flag (both banks FULL), so the mutant's copy
+never departs from it. 20 is proved by induction on the record queue and its
+mutant copy side by side, with free inputs and invariants that tie the counts
+inside the queue's window. On 4, 9 and 11 the miter was still undecided after
+45 minutes each, with no difference within 38 to 192 cycles; on 4 and 9 the
+unread-state method, tried with a 900 s limit and again with 88 minutes, found
+only traces on its abstraction that may not be real. The reasons given below
+for 4, 9 and 11, and for 90 and 91, were worked out from the RTL, and for
+mutant 3 from the schedule model, and are not proved. No stimulus at the pins
+that shows any of them was found.
 
 - A posterior read enable stuck at 1 (top mutant 10 of 1.0, 11 of 1.1) only reads words that
   no output uses. The macro's read clock is still gated by the read enable or

@@ -261,3 +261,44 @@ where a cell says "(flow)"; DRC counts the router's markers and the sign-off dec
      - 0
      - 9,046 / 2,094
      - scan_capture.rst
+   * - top mutant group, patience 10 (``--only mutants``, 7 cores), on the 1.2 layouts
+     - ldpc_top
+     - mutant group only: 23 of 30 and control 18 of 20, the same survivors, proofs stopped at 53 s
+       and 20 s as in 1.2 (672 s)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9,046 / 2,094
+     - top_mutants.rst
+   * - top mutant group, patience 30 (copy of the configuration, 7 cores)
+     - ldpc_top
+     - mutant group only: the same as at patience 10 (669 s); patience does not reach the proofs
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 9,046 / 2,094
+     - top_mutants.rst
+   * - top sign-off run, patience 10 (4 cores), on the 1.2 layouts
+     - ldpc_top
+     - GDS, SIGNOFF OPEN (mutants pending; 23 of 30, control 18 of 20, group 2,756 s)
+     - +116.6
+     - 0
+     - +9.9 at FF in each mode
+     - none
+     - 0
+     - 9,046 / 2,094
+     - top_mutants.rst
+   * - engine sign-off run again, on the 1.2 layouts (8 cores, 13 minutes)
+     - ldpc_engine
+     - GDS, SIGNOFF PASS (mutants 28 of 30 and 17 of 20)
+     - +130.0
+     - 0
+     - +2.1 at FF (shift, capture)
+     - none
+     - 0
+     - 29,119 / 5,517
+     - top_mutants.rst

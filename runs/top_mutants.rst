@@ -119,8 +119,13 @@ same time as before.
 Own proofs
 ----------
 
+These proofs are an analysis behind the reasons that the verification document gives for the
+survivors, not a sign-off check: the sign-off command's verdict on each mutant is the one that
+counts, and ``make signoff`` and ``make ci`` do not run them. ``make mutant-proofs`` runs the
+proofs of the four survivors proved and the four live mutants below, which the proofs must find.
+
 Since the command's proof cannot be given more time, ``tests/formal/mutant_proof.py`` proves a
-survivor with as much time as it needs (``make check-mutant-proofs`` for those proved). It writes
+survivor with as much time as it needs. It writes
 the mutant into a copy of the RTL, reads both copies with Yosys, and builds a one-clock model of
 each: functional inputs free in every cycle, resets included, every register starting at zero;
 scan_en, test_mode and scan_in held at 0; a register behind a clock gate loading only when the
@@ -135,8 +140,8 @@ model checking side by side, until one answers or the time is up.
 The engine-level proofs cover the mutant in every engine, since they hold for any input sequence
 at the engine's pins. Two mutants written for the check show that it finds a live change:
 ``live`` (the loader takes lane entries only to drop them) ends PROOF DIFFERS in frame 8, and
-``live_top`` (engine 0's ready tied low) in frame 3. Both are bad inputs of
-``make own-checks-bad-inputs``.
+``live_top`` (engine 0's ready tied low) in frame 3. Both are live mutants of
+``make mutant-proofs``.
 
 Not modelled: the asynchronous resets are read as synchronous (Yosys's ``async2sync``), the lane
 clock's domain is cut rather than simulated, and a memory's read data is free rather than the
@@ -166,7 +171,7 @@ The miter leaves 4, 9, 11, 20 and 21 undecided, so two further methods of
   between head and tail. Yosys's temporal induction proves all of them from a start of zeros.
   With free inputs the proof holds in every instance of the queue.
 
-Bad inputs (``make own-checks-bad-inputs``): ``live_queue`` (entries appended with a count of 2)
+Live mutants (``make mutant-proofs``): ``live_queue`` (entries appended with a count of 2)
 ends PROOF DIFFERS, with the claim alone failing within 8 frames; ``live_unread`` (a bank
 LOADING, claimed unreachable) ends with the state reached in frame 10 (65 s). A false invariant
 in a copy of the wrapper (fill at most 7) ended PROOF UNDECIDED, the claim alone holding for 8
