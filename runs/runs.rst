@@ -302,3 +302,23 @@ where a cell says "(flow)"; DRC counts the router's markers and the sign-off dec
      - 0
      - 29,119 / 5,517
      - top_mutants.rst
+   * - engine sign-off run of main at 6517833, clean clone (``make signoff``, then ``--release``)
+     - ldpc_engine
+     - GDS, SIGNOFF PASS; with ``--release`` SIGNOFF PASS
+     - +130.0
+     - 0
+     - +6.7 at FF (func), +2.1 (shift, capture)
+     - none
+     - 0
+     - 29,119 / 5,517
+     - release.rst
+   * - top sign-off run of main at 6517833, clean clone (``make signoff``, then ``--release``)
+     - ldpc_top
+     - GDS, SIGNOFF OPEN (mutants pending); with ``--release`` SIGNOFF FAIL on mutants alone
+     - +116.6
+     - 0
+     - +9.9 at FF in each mode
+     - none
+     - 0
+     - 9,046 / 2,094
+     - release.rst

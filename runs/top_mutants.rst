@@ -289,3 +289,48 @@ On the ECO's layouts, with the proofs above in place, ``make own-checks`` passed
 mutant proofs: 12 in 203 s, 20 in 1 s, 21 in 1,453 s beside the other proofs, 25 in 15 s), and
 ``make own-checks-bad-inputs`` rejected all 31 bad inputs, the four of the mutant proofs
 included. The test command on a clean clone passed 9 of 9 in 841 s.
+
+The proofs as an analysis outside the sign-off
+----------------------------------------------
+
+Since commit 6517833 the proofs are not own checks: ``make own-checks`` runs the 16 checks of
+the specification and ``make own-checks-bad-inputs`` their 27 bad inputs, and neither
+``make signoff`` nor ``make ci`` runs a mutant proof. ``make mutant-proofs`` runs the proofs of
+12, 20, 21 and 25 side by side (``--seconds 3600`` each), then the four live mutants one after
+the other (``--seconds 900`` each), and fails unless each survivor ends PROOF EQUIVALENT and each
+live mutant is found. The figures above (17 of 17 own checks, 31 bad inputs) are those of the
+own checks before that commit.
+
+``make mutant-proofs`` at commit 6517833, in the working checkout, beside the clean clone's
+``make signoff`` on the same machine (``release.rst``), passed in 76 minutes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - result
+   * - 12
+     - PROOF EQUIVALENT, 499 s, by signal correspondence
+   * - 20
+     - PROOF EQUIVALENT, 4 s, by induction on the pair
+   * - 21
+     - PROOF EQUIVALENT, 3,625 s, the state that reads the change is unreachable
+   * - 25
+     - PROOF EQUIVALENT, 33 s, by signal correspondence
+   * - live (engine miter)
+     - found: PROOF DIFFERS in frame 8, 538 s
+   * - live_top (top miter)
+     - found: PROOF DIFFERS in frame 3, 39 s
+   * - live_queue (pair)
+     - found: the claim alone fails within 8 frames, 7 s
+   * - live_unread (unread state)
+     - found: the design as written reaches the state in frame 10, 315 s
+
+A weakness shows in 21. With the machine loaded, its gate-level abstraction did not reach its
+fixed depth of 220 frames: it stopped at its time limit in frame 217, with a 13-stable
+abstraction, and reachability proved the state unreachable on that abstraction in 19 s. A proof
+on any abstraction holds for the design, so the verdict stands, but the run did not repeat the
+idle machine's abstraction exactly. On a machine still more loaded the abstraction stops
+earlier, and whether an earlier one still proves the state unreachable was not tried.
+``make mutant-proofs`` is therefore best run on an idle machine, where 21 took 1,193 s by hand
+and 1,453 s beside the other proofs.
