@@ -736,7 +736,9 @@ clock-lane-report: check-clocks-engine check-clocks-top
 # with the engines cut at their pins (12, 25); or the state that reads its change is shown
 # unreachable in the engine (21); or its module is proved by induction beside its mutant copy
 # (20). The target fails unless each listed mutant ends PROOF EQUIVALENT and each of the four live
-# mutants, one for each way of proving, is found. The slowest proof, 21, takes about 25 minutes.
+# mutants, one for each way of proving, is found. The slowest proof, 21, took 59 minutes on an
+# idle machine, most of it in an abstraction to a fixed depth, so each proof has two hours: a
+# proof that reaches that depth within its limit repeats exactly (runs/top_mutants.rst).
 MUTANT_PROOFS := $(BUILD)/mutant_proofs
 PROVED_MUTANTS := 12 20 21 25
 MUTANT_PROOF_FILES := tests/formal/mutant_proof.py tests/formal/boxes.v tests/formal/gates.v \
@@ -752,7 +754,7 @@ mutant-proofs:
 mutant-proofs-survivors: $(MUTANT_PROOF_FILES)
 	@rm -rf $(MUTANT_PROOFS)/survivors && mkdir -p $(MUTANT_PROOFS)/survivors
 	@for n in $(PROVED_MUTANTS); do \
-		python3 tests/formal/mutant_proof.py $$n --out $(MUTANT_PROOFS)/survivors/$$n --seconds 3600 > $(MUTANT_PROOFS)/survivors/$$n.txt 2>&1 & \
+		python3 tests/formal/mutant_proof.py $$n --out $(MUTANT_PROOFS)/survivors/$$n --seconds 7200 > $(MUTANT_PROOFS)/survivors/$$n.txt 2>&1 & \
 	done; wait; failed=0; \
 	for n in $(PROVED_MUTANTS); do \
 		cat $(MUTANT_PROOFS)/survivors/$$n.txt; \
