@@ -293,13 +293,13 @@ included. The test command on a clean clone passed 9 of 9 in 841 s.
 The proofs as an analysis outside the sign-off
 ----------------------------------------------
 
-Since commit 6517833 the proofs are not own checks: ``make own-checks`` runs the 16 checks of
-the specification and ``make own-checks-bad-inputs`` their 27 bad inputs, and neither
-``make signoff`` nor ``make ci`` runs a mutant proof. ``make mutant-proofs`` runs the proofs of
-12, 20, 21 and 25 side by side (``--seconds 3600`` each), then the four live mutants one after
-the other (``--seconds 900`` each), and fails unless each survivor ends PROOF EQUIVALENT and each
-live mutant is found. The figures above (17 of 17 own checks, 31 bad inputs) are those of the
-own checks before that commit.
+Since commit 6517833 the proofs are not own checks: ``make own-checks`` runs the 16 checks of the
+specification and ``make own-checks-bad-inputs`` their 27 bad inputs, and neither ``make signoff``
+nor ``make ci`` runs a mutant proof. ``make mutant-proofs`` runs the proofs of 12, 20, 21 and 25
+side by side (``--seconds 3600`` each in the two runs below, 7,200 since), then the four live
+mutants one after the other (``--seconds 900`` each), and fails unless each survivor ends PROOF
+EQUIVALENT and each live mutant is found. The figures above (17 of 17 own checks, 31 bad inputs)
+are those of the own checks before that commit.
 
 ``make mutant-proofs`` at commit 6517833, in the working checkout, beside the clean clone's
 ``make signoff`` on the same machine (``release.rst``), passed in 76 minutes:
@@ -330,7 +330,15 @@ A weakness shows in 21. With the machine loaded, its gate-level abstraction did 
 fixed depth of 220 frames: it stopped at its time limit in frame 217, with a 13-stable
 abstraction, and reachability proved the state unreachable on that abstraction in 19 s. A proof
 on any abstraction holds for the design, so the verdict stands, but the run did not repeat the
-idle machine's abstraction exactly. On a machine still more loaded the abstraction stops
-earlier, and whether an earlier one still proves the state unreachable was not tried.
-``make mutant-proofs`` is therefore best run on an idle machine, where 21 took 1,193 s by hand
-and 1,453 s beside the other proofs.
+abstraction exactly.
+
+``make mutant-proofs`` was then run again at the same commit, alone on the machine, and passed in
+71 minutes (4,258 s): 12 in 387 s, 20 in 4 s, 21 in 3,550 s and 25 in 33 s, each PROOF EQUIVALENT,
+and the live mutants found as before (``live`` in frame 8 in 466 s, ``live_top`` in frame 3 in 37
+s, ``live_queue`` in 8 s, ``live_unread`` reaching the state in frame 10 in 192 s). The abstraction
+of 21 reached its 220 frames in 3,358 s with a 16-stable abstraction, as in the first proof of 21,
+and reachability proved the state unreachable on it in 21 s. That is three times the 1,112 s that
+the first proof's abstraction took, and within 73 s of the ABC limit that the 3,600 s budget left
+it. So the target now gives each survivor's proof 7,200 s (the budget only, not the method), so
+that the abstraction of 21 reaches its fixed depth and the proof repeats exactly; this budget has
+not yet been run.
