@@ -17,6 +17,8 @@ module ldpc_descrambler (
   output logic [31:0] out_word,
   output logic [3:0]  out_flags,
   output logic        out_end,
+  output logic [15:0] next_half,      // octets 4j + 4 and 4j + 5
+  output logic [1:0]  next_flags,
   output logic        service_flag,   // a SERVICE octet came from a failed or lost codeword
   output logic        busy
 );
@@ -117,6 +119,11 @@ module ldpc_descrambler (
     out_flags <= {plain_flags[1:0], held_flags};
     out_end <= plain_end;
   end
+
+  // The upper half of the data word that completes PSDU word j is held beside it, so the
+  // parser sees octets 4j + 4 and 4j + 5 with word j.
+  assign next_half = held_half;
+  assign next_flags = held_flags;
 
   // CLOCK DEMAND
   assign busy = plain_valid | out_valid;

@@ -15,6 +15,8 @@ module ldpc_parser (
   input  logic [31:0] in_word,
   input  logic [3:0]  in_flags,
   input  logic        in_end,
+  input  logic [15:0] in_next_half,   // octets 4j + 4 and 4j + 5
+  input  logic [1:0]  in_next_flags,
   input  logic        service_flag,
 
   // FIRST MPDU
@@ -80,6 +82,8 @@ module ldpc_parser (
   logic [31:0] check_word;
   logic [3:0]  check_flags;
   logic        check_end;
+  logic [15:0] check_next_half;
+  logic [1:0]  check_next_flags;
   logic        check_pass;
 
   always_ff @(posedge clk) begin
@@ -104,6 +108,8 @@ module ldpc_parser (
     check_word <= in_word;
     check_flags <= in_flags;
     check_end <= in_end;
+    check_next_half <= in_next_half;
+    check_next_flags <= in_next_flags;
     check_pass <= (delimiter_crc(in_word[15:0]) == received_crc(in_word)) & (in_word[31:24] == SIGNATURE);
   end
 
@@ -220,12 +226,12 @@ module ldpc_parser (
 
   // FIRST MPDU
   // Only a delimiter at offset 0 that passes leads to an abort, and Address 1 must lie
-  // inside its MPDU (octets 4 to 9 of the MPDU, 10 octets at least).
-  logic [31:0] address_low;
-
-  assign first_check = step & (word_index == 19'd3);
-  assign first_address = {check_word[15:0], address_low};
-  assign first_clean = words_clean & ~service_flag & (check_flags[1:0] == 2'b00);
+  // inside its MPDU (octets 4 to 9 of the MPDU, 10 octets at least). Address 1 is PSDU
+  // octets 8 to 13, so it is compared at word 2 with octets 12 and 13 held beside it, and the
+  // abort does not wait for the codeword that holds octets 14 and 15.
+  assign first_check = step & (word_index == 19'd2);
+  assign first_address = {check_next_half, check_word};
+  assign first_clean = words_clean & ~service_flag & (check_flags == 4'b0000) & (check_next_flags == 2'b00);
 
   always_ff @(posedge clk) begin
     if (reset | clear) begin
@@ -239,28 +245,9 @@ module ldpc_parser (
       if (word_index == 19'd1) begin
         first_duration <= check_word[31:16];
       end
-      if (word_index < 19'd3) begin
+      if (word_index < 19'd2) begin
         words_clean <= words_clean & (check_flags == 4'b0000);
       end
-    end
-  end
-
-  // A flush loads a word here that is not Address 1. Address 1 is only compared at word 3 of a
-  // PPDU, after word 2 has loaded it.
-  logic address_clk;
-
-  ldpc_clock_gate u_address_gate (
-    .clk         (root_clk),
-    .enable      ((step & (word_index == 19'd2)) | reset | clear | flush),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
-    if (reset | clear) begin
-      address_low <= 32'd0;
-    end else begin
-      address_low <= check_word;
     end
   end
 

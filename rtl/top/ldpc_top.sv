@@ -492,6 +492,8 @@ module ldpc_top (
   logic [31:0] psdu_word;
   logic [3:0]  psdu_flags;
   logic        psdu_end;
+  logic [15:0] psdu_next_half;
+  logic [1:0]  psdu_next_flags;
   logic        service_flag;
 
   assign pipe_clear = arm | lane_end | ctl_abort;
@@ -564,6 +566,8 @@ module ldpc_top (
     .out_word     (psdu_word),
     .out_flags    (psdu_flags),
     .out_end      (psdu_end),
+    .next_half    (psdu_next_half),
+    .next_flags   (psdu_next_flags),
     .service_flag (service_flag),
     .busy         (descrambler_busy)
   );
@@ -601,6 +605,8 @@ module ldpc_top (
     .in_word            (psdu_word),
     .in_flags           (psdu_flags),
     .in_end             (psdu_end),
+    .in_next_half       (psdu_next_half),
+    .in_next_flags      (psdu_next_flags),
     .service_flag       (service_flag),
     .first_check        (first_check),
     .first_delimiter_ok (first_delimiter_ok),
