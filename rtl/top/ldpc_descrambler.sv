@@ -11,11 +11,13 @@ module ldpc_descrambler (
   input  logic        in_valid,
   input  logic [31:0] in_word,
   input  logic [3:0]  in_flags,
+  input  logic [3:0]  in_carried,
   input  logic        in_end,
 
   output logic        out_valid,      // PSDU word: octets 4j to 4j + 3
   output logic [31:0] out_word,
   output logic [3:0]  out_flags,
+  output logic [3:0]  out_carried,
   output logic        out_end,
   output logic [15:0] next_half,      // octets 4j + 4 and 4j + 5
   output logic [1:0]  next_flags,
@@ -47,6 +49,7 @@ module ldpc_descrambler (
   logic        plain_valid;
   logic [31:0] plain_word;
   logic [3:0]  plain_flags;
+  logic [3:0]  plain_carried;
   logic        plain_end;
   logic        plain_first;
 
@@ -81,6 +84,7 @@ module ldpc_descrambler (
   always_ff @(posedge plain_clk) begin
     plain_word <= result[31:0];
     plain_flags <= in_flags;
+    plain_carried <= in_carried;
     plain_end <= in_end;
   end
 
@@ -88,6 +92,7 @@ module ldpc_descrambler (
   // PSDU word j is the upper half of data word j and the lower half of data word j + 1.
   logic [15:0] held_half;
   logic [1:0]  held_flags;
+  logic [1:0]  held_carried;
 
   always_ff @(posedge clk) begin
     if (reset | clear) begin
@@ -115,8 +120,10 @@ module ldpc_descrambler (
   always_ff @(posedge output_clk) begin
     held_half <= plain_word[31:16];
     held_flags <= plain_flags[3:2];
+    held_carried <= plain_carried[3:2];
     out_word <= {plain_word[15:0], held_half};
     out_flags <= {plain_flags[1:0], held_flags};
+    out_carried <= {plain_carried[1:0], held_carried};
     out_end <= plain_end;
   end
 

@@ -33,7 +33,7 @@ module ldpc_drain (
   output logic [63:0]       out_data,
   output logic [6:0]        out_bits,       // 1 to 64
   output logic              out_flag,       // filler or bits of a codeword that failed
-  output logic              out_end,
+  output logic              out_end,        // the closing beat, past the data field
   output logic              done,
   output logic              busy
 );
@@ -124,6 +124,9 @@ module ldpc_drain (
             end
           end
         end
+        // The closing beat of 16 bits pushes the last data word out of the descrambler. Its bits
+        // lie past the data field, so it goes out flagged as filler, and the gearbox marks its
+        // octets as not carried.
         PAD: begin
           if (advance) begin
             state <= FINISHED;
@@ -178,7 +181,7 @@ module ldpc_drain (
       read_from_ram <= (state == BEATS) & ~lost;
       read_macro <= engine[1];
       read_bits <= ((state == PAD) | (beat == last_beat)) ? ((state == PAD) ? 7'd16 : last_bits) : 7'd64;
-      read_flag <= (state == BEATS) & flagged;
+      read_flag <= ((state == BEATS) & flagged) | (state == PAD);
       read_end <= state == PAD;
     end
   end

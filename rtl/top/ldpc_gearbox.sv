@@ -12,12 +12,13 @@ module ldpc_gearbox (
   input  logic [63:0] in_data,        // bits above in_bits are zero
   input  logic [6:0]  in_bits,
   input  logic        in_flag,
-  input  logic        in_end,
+  input  logic        in_end,         // the closing beat, past the data field
   output logic        take,
 
   output logic        out_valid,
   output logic [31:0] out_word,
   output logic [3:0]  out_flags,      // one for each octet
+  output logic [3:0]  out_carried,    // the octet holds a bit of a codeword or its filler
   output logic        out_end,
   output logic        busy
 );
@@ -25,6 +26,7 @@ module ldpc_gearbox (
   logic [95:0] buffer;
   logic [6:0]  count;                 // valid bits in the buffer, 0 to 95
   logic [11:0] flags;
+  logic [11:0] carried;
   logic        end_pending;
 
   logic        emit;
@@ -32,9 +34,11 @@ module ldpc_gearbox (
   logic [95:0] shifted;
   logic [95:0] kept;
   logic [11:0] kept_flags;
+  logic [11:0] kept_carried;
   logic [6:0]  kept_count;
   logic [6:0]  reach;
   logic [11:0] touched;
+  logic [3:0]  fill;
 
   // A beat is taken while fewer than 64 bits are held. After the word goes out fewer than
   // 32 remain, so the insertion point is count[4:0] and the shifter starts at a register.
@@ -52,11 +56,18 @@ module ldpc_gearbox (
     if (emit) begin
       kept = {32'b0, buffer[95:32]};
       kept_flags = {4'b0, flags[11:4]};
+      kept_carried = {4'b0, carried[11:4]};
       kept_count = final_word ? 7'd0 : count - 7'd32;
     end else begin
       kept = buffer;
       kept_flags = flags;
+      kept_carried = carried;
       kept_count = count;
+    end
+
+    // Octets of the final word that reach past the buffered bits hold zero fill.
+    for (int i = 0; i < 4; i++) begin
+      fill[i] = final_word & (count < 7'(8 * i + 8));
     end
   end
 
@@ -65,17 +76,20 @@ module ldpc_gearbox (
       buffer <= 96'd0;
       count <= 7'd0;
       flags <= 12'd0;
+      carried <= 12'd0;
       end_pending <= 1'b0;
     end else begin
       if (take) begin
         buffer <= kept | shifted;
         count <= kept_count + in_bits;
         flags <= kept_flags | (touched & {12{in_flag}});
+        carried <= kept_carried | (touched & {12{~in_end}});
         end_pending <= in_end;
       end else begin
         buffer <= kept;
         count <= kept_count;
         flags <= kept_flags;
+        carried <= kept_carried;
       end
     end
   end
@@ -100,7 +114,8 @@ module ldpc_gearbox (
 
   always_ff @(posedge word_clk) begin
     out_word <= buffer[31:0];
-    out_flags <= flags[3:0];
+    out_flags <= flags[3:0] | fill;
+    out_carried <= carried[3:0];
     out_end <= final_word;
   end
 

@@ -14,6 +14,7 @@ module ldpc_parser (
   input  logic        in_valid,
   input  logic [31:0] in_word,
   input  logic [3:0]  in_flags,
+  input  logic [3:0]  in_carried,
   input  logic        in_end,
   input  logic [15:0] in_next_half,   // octets 4j + 4 and 4j + 5
   input  logic [1:0]  in_next_flags,
@@ -81,6 +82,7 @@ module ldpc_parser (
   logic        check_valid;
   logic [31:0] check_word;
   logic [3:0]  check_flags;
+  logic [3:0]  check_carried;
   logic        check_end;
   logic [15:0] check_next_half;
   logic [1:0]  check_next_flags;
@@ -107,6 +109,7 @@ module ldpc_parser (
   always_ff @(posedge check_clk) begin
     check_word <= in_word;
     check_flags <= in_flags;
+    check_carried <= in_carried;
     check_end <= in_end;
     check_next_half <= in_next_half;
     check_next_flags <= in_next_flags;
@@ -132,6 +135,9 @@ module ldpc_parser (
   logic [15:0] distance;              // words since the last record
   logic        step;
   logic        is_last;
+  logic [3:0]  inside_psdu;           // octets inside PSDU_LEN
+  logic [3:0]  keep;
+  logic        uncarried;             // an octet inside PSDU_LEN lies past the data field
   logic        full_word;
   logic [13:0] length;
   logic        at_delimiter;
@@ -139,12 +145,22 @@ module ldpc_parser (
   logic [31:0] record_word;
   logic        count_pad;
   logic        count_error;
-  logic [3:0]  keep;
   logic        words_clean;
 
   assign step = run & check_valid & ~finished & ~psdu_empty;
   assign is_last = word_index == last_word;
-  assign full_word = ~is_last | (last_octets == 3'd4);
+
+  // An octet is kept when it lies inside PSDU_LEN and holds a bit of a codeword or of the filler
+  // for a lost one. Only a word of four kept octets is parsed.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      inside_psdu[i] = ~is_last | (3'(i) < last_octets);
+    end
+  end
+
+  assign keep = inside_psdu & check_carried;
+  assign uncarried = |(inside_psdu & ~check_carried);
+  assign full_word = &keep;
   assign length = {check_word[3:2], check_word[15:4]};
   assign at_delimiter = (skip == 13'd0) & full_word;
 
@@ -169,9 +185,6 @@ module ldpc_parser (
     if (~record & (distance == 16'hFFFF)) begin
       record = 1'b1;
       record_word = {16'b0, word_index[15:0]};
-    end
-    for (int i = 0; i < 4; i++) begin
-      keep[i] = ~is_last | (3'(i) < last_octets);
     end
   end
 
@@ -221,7 +234,7 @@ module ldpc_parser (
     out_keep <= keep;
     out_flags <= check_flags & keep;
     out_last <= is_last | check_end | abort_now;
-    out_error <= (check_end & ~is_last) | abort_now;
+    out_error <= (check_end & (~is_last | uncarried)) | abort_now;
   end
 
   // FIRST MPDU

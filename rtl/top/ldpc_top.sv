@@ -487,10 +487,12 @@ module ldpc_top (
   logic        data_valid;
   logic [31:0] data_word;
   logic [3:0]  data_flags;
+  logic [3:0]  data_carried;
   logic        data_end;
   logic        psdu_valid;
   logic [31:0] psdu_word;
   logic [3:0]  psdu_flags;
+  logic [3:0]  psdu_carried;
   logic        psdu_end;
   logic [15:0] psdu_next_half;
   logic [1:0]  psdu_next_flags;
@@ -530,24 +532,25 @@ module ldpc_top (
   );
 
   ldpc_gearbox u_gearbox (
-    .clk       (clk_data),
-    .root_clk  (clk_core),
-    .scan_en   (scan_en),
-    .reset     (reset),
-    .flush     (flush),
-    .clear     (pipe_clear),
-    .run       (run),
-    .in_valid  (beat_valid),
-    .in_data   (beat_data),
-    .in_bits   (beat_bits),
-    .in_flag   (beat_flag),
-    .in_end    (beat_end),
-    .take      (beat_take),
-    .out_valid (data_valid),
-    .out_word  (data_word),
-    .out_flags (data_flags),
-    .out_end   (data_end),
-    .busy      (gearbox_busy)
+    .clk         (clk_data),
+    .root_clk    (clk_core),
+    .scan_en     (scan_en),
+    .reset       (reset),
+    .flush       (flush),
+    .clear       (pipe_clear),
+    .run         (run),
+    .in_valid    (beat_valid),
+    .in_data     (beat_data),
+    .in_bits     (beat_bits),
+    .in_flag     (beat_flag),
+    .in_end      (beat_end),
+    .take        (beat_take),
+    .out_valid   (data_valid),
+    .out_word    (data_word),
+    .out_flags   (data_flags),
+    .out_carried (data_carried),
+    .out_end     (data_end),
+    .busy        (gearbox_busy)
   );
 
   ldpc_descrambler u_descrambler (
@@ -561,10 +564,12 @@ module ldpc_top (
     .in_valid     (data_valid),
     .in_word      (data_word),
     .in_flags     (data_flags),
+    .in_carried   (data_carried),
     .in_end       (data_end),
     .out_valid    (psdu_valid),
     .out_word     (psdu_word),
     .out_flags    (psdu_flags),
+    .out_carried  (psdu_carried),
     .out_end      (psdu_end),
     .next_half    (psdu_next_half),
     .next_flags   (psdu_next_flags),
@@ -604,6 +609,7 @@ module ldpc_top (
     .in_valid           (psdu_valid),
     .in_word            (psdu_word),
     .in_flags           (psdu_flags),
+    .in_carried         (psdu_carried),
     .in_end             (psdu_end),
     .in_next_half       (psdu_next_half),
     .in_next_flags      (psdu_next_flags),
