@@ -93,15 +93,18 @@ module ldpc_descrambler (
   logic [15:0] held_half;
   logic [1:0]  held_flags;
   logic [1:0]  held_carried;
+  logic        state_flag;            // the descrambler state came from a failed or lost codeword
 
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       out_valid <= 1'b0;
       service_flag <= 1'b0;
+      state_flag <= 1'b0;
     end else if (run) begin
       out_valid <= plain_valid & ~plain_first;
       if (plain_valid & plain_first) begin
         service_flag <= |plain_flags[1:0];
+        state_flag <= plain_flags[0];
       end
     end
   end
@@ -117,12 +120,14 @@ module ldpc_descrambler (
     .gated_clk   (output_clk)
   );
 
+  // The state comes from SERVICE octet 0, so every PSDU octet carries that octet's flag.
+  // state_flag loads with the SERVICE word and is in place before PSDU word 0 goes out.
   always_ff @(posedge output_clk) begin
     held_half <= plain_word[31:16];
     held_flags <= plain_flags[3:2];
     held_carried <= plain_carried[3:2];
     out_word <= {plain_word[15:0], held_half};
-    out_flags <= {plain_flags[1:0], held_flags};
+    out_flags <= {plain_flags[1:0], held_flags} | {4{state_flag}};
     out_carried <= {plain_carried[1:0], held_carried};
     out_end <= plain_end;
   end
@@ -130,7 +135,7 @@ module ldpc_descrambler (
   // The upper half of the data word that completes PSDU word j is held beside it, so the
   // parser sees octets 4j + 4 and 4j + 5 with word j.
   assign next_half = held_half;
-  assign next_flags = held_flags;
+  assign next_flags = held_flags | {2{state_flag}};
 
   // CLOCK DEMAND
   assign busy = plain_valid | out_valid;
