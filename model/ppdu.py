@@ -210,20 +210,22 @@ class Ppdu:
     llrs: list = field(default_factory=list)       # n LLRs each
 
 
-# SERVICE, PSDU and zero padding up to the capacity, scrambled
-def data_field(psdu, seed, capacity):
+# SERVICE, PSDU and zero padding up to the capacity, scrambled. With cut, a PSDU
+# longer than the codewords hold loses its tail, as when PSDU_LEN overstates it.
+def data_field(psdu, seed, capacity, cut=False):
     plain = np.concatenate([np.zeros(SERVICE_BITS, dtype=np.uint8), octets_to_bits(psdu)])
-    if plain.size > capacity:
+    if plain.size > capacity and not cut:
         raise ValueError(f"{plain.size} data bits do not fit in {capacity}")
+    plain = plain[:capacity]
     plain = np.concatenate([plain, np.zeros(capacity - plain.size, dtype=np.uint8)])
     return plain ^ scrambler_sequence(seed, capacity)
 
 
-def build(psdu, code, codewords, shorten=0, seed=0x5D):
+def build(psdu, code, codewords, shorten=0, seed=0x5D, cut=False):
     if not 1 <= seed <= 127:
         raise ValueError("the scrambler seed must be nonzero and 7 bits")
     layout = Layout(code, codewords, shorten)
-    data = data_field(psdu, seed, layout.capacity())
+    data = data_field(psdu, seed, layout.capacity(), cut)
     ppdu = Ppdu(layout, bytes(psdu), seed, data)
     for index in range(codewords):
         start = layout.data_start(index)

@@ -9,6 +9,7 @@ RECORD_DEPTH = 256
 MARKER_GAP = 0xFFFF          # units after the last record at which a marker is due
 ABORT_OCTET = 13             # last octet of Address 1 in the first MPDU
 ADDRESS_END = 10             # MPDU octets up to the end of Address 1
+ABORT_KEPT = 12              # octets of an aborted packet
 
 
 @dataclass
@@ -108,11 +109,28 @@ def descramble(data):
     return data ^ sequence
 
 
-def psdu_octets(config, plain, flags):
+# Octets kept on the stream: those inside PSDU_LEN that hold at least one bit of the
+# data field.
+def carried_octets(config):
+    psdu_bits = max(config.layout().capacity() - ppdu_format.SERVICE_BITS, 0)
+    return min(config.psdu_length, -(-psdu_bits // 8))
+
+
+# Bits past the end of the data field are filler, so a partly carried octet is flagged.
+# The descrambler state comes from SERVICE octet 0, and when that octet is flagged every
+# PSDU octet is.
+def psdu_octets(config, data, flags):
     start = ppdu_format.SERVICE_BITS
-    stop = start + 8 * config.psdu_length
+    count = carried_octets(config)
+    stop = start + 8 * count
+    if data.size < stop:
+        data = np.concatenate([data, np.zeros(stop - data.size, dtype=np.uint8)])
+        flags = np.concatenate([flags, np.ones(stop - flags.size, dtype=bool)])
+    plain = descramble(data)
     octets = ppdu_format.bits_to_octets(plain[start:stop])
-    octet_flags = flags[start:stop].reshape(-1, 8).any(axis=1) if config.psdu_length else np.zeros(0, bool)
+    octet_flags = flags[start:stop].reshape(-1, 8).any(axis=1)
+    if flags[:8].any() or flags.size < 8:
+        octet_flags[:] = True
     return octets, octet_flags
 
 
@@ -168,9 +186,12 @@ def parse(psdu, limit=None):
 
 # ABORT AND SLEEP
 
+# The codeword that holds PSDU octet 13, or the last one when the data field ends
+# before it.
 def abort_codeword(config):
     layout = config.layout()
-    return layout.codeword_of_bit(ppdu_format.SERVICE_BITS + 8 * ABORT_OCTET + 7)
+    bit = ppdu_format.SERVICE_BITS + 8 * ABORT_OCTET + 7
+    return layout.codeword_of_bit(min(bit, layout.capacity() - 1))
 
 
 # abort_us is when the abort is taken, in microseconds after the arm; it only
@@ -181,8 +202,11 @@ def decide_abort(config, decoded, psdu, first_mpdu, abort_us):
         reasons.append("no good delimiter of nonzero length at offset 0")
     elif first_mpdu["length"] < ADDRESS_END:
         reasons.append("first MPDU too short to hold Address 1")
-    if len(psdu) <= ABORT_OCTET:
+    if config.psdu_length <= ABORT_OCTET:
         reasons.append("PSDU too short for Address 1")
+        return False, False, 0, reasons
+    if config.layout().capacity() < ppdu_format.SERVICE_BITS + 8 * (ABORT_OCTET + 1):
+        reasons.append("data field ends before Address 1")
         return False, False, 0, reasons
     last = abort_codeword(config)
     for index in range(last + 1):
@@ -231,13 +255,10 @@ def stream(octets, octet_flags, close_after=None):
 # TOP
 
 # decoded holds one Decoded per codeword in PPDU order. error_after ends the PPDU
-# after that many octets (a lane reset or an arm over an open PPDU). For an abort,
-# close_after gives the octets sent before the closing beat; without it the full
-# stream is returned, which the abort cuts short wherever the pipeline stands.
-def run(config, decoded, abort_us=0, close_after=None, error_after=None):
+# after that many octets (a lane reset or an arm over an open PPDU).
+def run(config, decoded, abort_us=0, error_after=None):
     data, flags = drain(config, decoded)
-    plain = descramble(data)
-    octets, octet_flags = psdu_octets(config, plain, flags)
+    octets, octet_flags = psdu_octets(config, data, flags)
 
     records, pad_count, crc_errors, first_mpdu = parse(octets, limit=error_after)
     abort, sleep, nav_end_us, reasons = decide_abort(config, decoded, octets, first_mpdu, abort_us)
@@ -247,7 +268,7 @@ def run(config, decoded, abort_us=0, close_after=None, error_after=None):
     outcome.sleep = sleep
     outcome.nav_end_us = nav_end_us
     outcome.abort_reasons = reasons
-    outcome.abort_codeword = abort_codeword(config) if len(octets) > ABORT_OCTET else 0
+    outcome.abort_codeword = abort_codeword(config) if config.psdu_length > ABORT_OCTET else 0
     outcome.cw_ok = sum(1 for result in decoded if not result.dropped and not result.fail)
     outcome.cw_failed = sum(1 for result in decoded if not result.dropped and result.fail)
     outcome.cw_dropped = sum(1 for result in decoded if result.dropped)
@@ -255,8 +276,11 @@ def run(config, decoded, abort_us=0, close_after=None, error_after=None):
     if error_after is not None:
         outcome.error_end = True
         outcome.beats = stream(octets, octet_flags, close_after=error_after)
-    elif abort and close_after is not None:
-        outcome.beats = stream(octets, octet_flags, close_after=close_after)
+    elif abort:
+        outcome.beats = stream(octets, octet_flags, close_after=ABORT_KEPT)
+    elif len(octets) < config.psdu_length:
+        outcome.error_end = True
+        outcome.beats = stream(octets, octet_flags, close_after=len(octets))
     else:
         outcome.beats = stream(octets, octet_flags)
     return outcome

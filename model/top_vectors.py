@@ -75,8 +75,8 @@ def make_config(code, codewords, psdu, shorten=0, ppdu_time=0, max_iter=6, early
     return top.Config(code, codewords, len(psdu), STATION, shorten, ppdu_time, max_iter, early_stop)
 
 
-def prepare(name, config, psdu, rng, seed, errors=3, low=4):
-    frame = ppdu.build(psdu, config.code, config.codewords, config.shorten, seed=seed)
+def prepare(name, config, psdu, rng, seed, errors=3, low=4, cut=False):
+    frame = ppdu.build(psdu, config.code, config.codewords, config.shorten, seed=seed, cut=cut)
     counts = [int(rng.integers(0, errors + 1)) for _ in range(config.codewords)]
     ppdu.channel_llrs(frame, rng, low=low, errors=counts)
     return VectorSet(name, config, frame, [0] * config.codewords)
@@ -301,6 +301,65 @@ def marker_gap_seed():
     raise RuntimeError("no scrambler seed keeps the stretch free of delimiters")
 
 
+# The first MPDU is 10 octets to another station with Duration bit 15 set, so codeword 0
+# carries the SERVICE field and PSDU octets 0 to 13 exactly (844 shortening bits) and the
+# abort is known once it has decoded. Codewords 1 and 2 carry 129 data bits each and come
+# on lanes 1 and 2 one after the other, the first marker gap_us after codeword 0's.
+def set_abort_lanes(name, early_stop, gap_us=None):
+    rng = np.random.default_rng(116)
+    first = ppdu.Mpdu(OTHER, 0x8000).octets()[:10]
+    second = rng.integers(0, 256, size=22, dtype=np.uint8).tobytes()
+    psdu, _ = ppdu.ampdu([first, second], total=46)
+    config = make_config(8, 3, psdu, shorten=2530, ppdu_time=30, early_stop=early_stop)
+    vectors = prepare(name, config, psdu, rng, seed=0x6B, errors=0)
+    edges = vectors.frame.layout.n // 2
+    gap = edges if gap_us is None else round(gap_us * 1e3 / LANE_EDGE_NS)
+    vectors.gaps = [0, gap, gap + edges]
+    return vectors
+
+
+# PSDU_LEN 120 in one codeword of code 8 with 772 data bits, so the data field ends 4 bits
+# into PSDU octet 94.
+def set_data_short():
+    rng = np.random.default_rng(117)
+    frames = mpdus_to(STATION, [30, 10], 60, rng)
+    psdu, _ = ppdu.ampdu(frames, total=120)
+    config = make_config(8, 1, psdu, shorten=200, ppdu_time=30)
+    return prepare("data_short", config, psdu, rng, seed=0x2D, cut=True)
+
+
+# Codeword 0 beyond correction, with wrong decisions on data bits 0 to 6 at full
+# confidence, so the descrambler takes a wrong state. The engine model must confirm both.
+def spoil_service(vectors, rng):
+    frame = vectors.frame
+    llr = ppdu.break_codeword(frame, 0, rng)
+    llr[:7] = -llr[:7]
+    bits, _, fail = decode(vectors.config.code, llr, vectors.config.max_iter, vectors.config.early_stop)
+    if not fail or np.array_equal(bits[:7], frame.info[0][:7]):
+        raise RuntimeError(f"{vectors.name}: codeword 0 converged or kept its first seven bits")
+    return vectors
+
+
+# Code 9 with SHORTEN 0: the PSDU fills four codewords to their last bit.
+def set_service_fail():
+    rng = np.random.default_rng(118)
+    frames = mpdus_to(STATION, [200, 250], 60, rng)
+    psdu, _ = ppdu.ampdu(frames, total=646)
+    config = make_config(9, 4, psdu, ppdu_time=30)
+    vectors = prepare("service_fail", config, psdu, rng, seed=0x13, errors=0)
+    return spoil_service(vectors, np.random.default_rng(1180))
+
+
+# A one-octet PSDU in two codewords of code 9, shortened as 802.11 does it: codeword 0
+# carries 12 SERVICE bits and codeword 1 the rest of SERVICE and the octet.
+def set_service_fail_short():
+    rng = np.random.default_rng(119)
+    psdu = bytes([0xA7])
+    config = make_config(9, 2, psdu, shorten=2568, ppdu_time=30)
+    vectors = prepare("service_fail_short", config, psdu, rng, seed=0x29, errors=0)
+    return spoil_service(vectors, np.random.default_rng(1190))
+
+
 SETS = {
     "basic": set_basic,
     "workload": set_workload,
@@ -317,6 +376,12 @@ SETS = {
     "long_ampdu": set_long_ampdu,
     "marker_gap": set_marker_gap,
     "shortening": set_shortening,
+    "abort_lanes": lambda: set_abort_lanes("abort_lanes", early_stop=0),
+    "abort_lanes_4us": lambda: set_abort_lanes("abort_lanes_4us", early_stop=1, gap_us=4),
+    "abort_lanes_12us": lambda: set_abort_lanes("abort_lanes_12us", early_stop=1, gap_us=12),
+    "data_short": set_data_short,
+    "service_fail": set_service_fail,
+    "service_fail_short": set_service_fail_short,
 }
 
 
@@ -456,7 +521,7 @@ def main(argv=None):
                 print(f"{path} differs from its generator")
                 differences += 1
         outcome = vectors.outcome
-        print(f"{name:15s} codewords {vectors.config.codewords:5d}  octets {len(outcome.psdu):7d}  "
+        print(f"{name:18s} codewords {vectors.config.codewords:5d}  octets {len(outcome.psdu):7d}  "
               f"beats {len(outcome.beats):6d}  records {outcome.rec_count:4d}  "
               f"abort {int(outcome.abort)}  sleep {int(outcome.sleep)}  {size / 1024:7.1f} kB")
     return 1 if differences else 0

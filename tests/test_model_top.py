@@ -300,6 +300,31 @@ def test_abort_codeword_follows_shortening():
     assert top.abort_codeword(top.Config(0, 40, 100, STATION, shorten=40 * (k - 60))) == 2
 
 
+# Codeword 0 holds the SERVICE field and PSDU octets 0 to 13 exactly, so the abort
+# must not depend on the codewords after it.
+def test_abort_known_from_codeword_of_octet_13():
+    vectors = top_vectors.set_abort_lanes("abort_lanes", early_stop=0)
+    config = vectors.config
+    assert vectors.frame.layout.data_bits(0) == ppdu.SERVICE_BITS + 8 * (top.ABORT_OCTET + 1)
+    assert top.abort_codeword(config) == 0
+    decoded = sent(vectors.frame)
+    for index in (1, 2):
+        decoded[index] = top.Decoded(np.zeros(vectors.frame.layout.k, np.uint8), 0, overrun=True)
+    outcome = top.run(config, decoded, abort_us=3)
+    assert outcome.abort and not outcome.sleep
+
+
+def test_aborted_packet_holds_octets_0_to_11():
+    frame, _, _ = small_ppdu(address=OTHER, duration=4)
+    outcome = abort_case()
+    assert outcome.abort
+    first, last = outcome.beats
+    assert (first.keep, first.last, first.user) == (0xFF, 0, 0)
+    assert (last.keep, last.last, last.user) == (0x0F, 1, 2)
+    assert first.data.to_bytes(8, "little") + last.data.to_bytes(4, "little") == frame.psdu[:12]
+    assert not outcome.status() & 0x10
+
+
 # AXI4-STREAM
 
 def test_error_end_closes_with_flag():
@@ -311,6 +336,82 @@ def test_error_end_closes_with_flag():
         assert all(beat.last == 0 for beat in outcome.beats[:-1])
         assert last.keep == (0 if close % 8 == 0 else (1 << (close % 8)) - 1)
         assert outcome.status() & 0x10
+
+
+# DATA FIELD ENDING BEFORE PSDU_LEN
+
+def short_data_case(shorten, psdu_length=120):
+    rng = np.random.default_rng(13)
+    frames = top_vectors.mpdus_to(STATION, [30, 10], 60, rng)
+    psdu, _ = ppdu.ampdu(frames, total=psdu_length)
+    frame = ppdu.build(psdu, 8, 1, shorten, cut=True)
+    config = top.Config(8, 1, psdu_length, STATION, shorten)
+    return frame, top.run(config, sent(frame))
+
+
+# 772 data bits leave 4 bits of octet 94 carried.
+def test_partly_carried_last_octet_kept_and_flagged():
+    frame, outcome = short_data_case(200)
+    beats = outcome.beats
+    assert len(beats) == 12 and len(outcome.psdu) == 95
+    assert all((beat.keep, beat.last, beat.user) == (0xFF, 0, 0) for beat in beats[:11])
+    assert (beats[11].keep, beats[11].last, beats[11].user) == (0x7F, 1, 3)
+    assert outcome.psdu[:94] == frame.psdu[:94]
+    assert outcome.status() & 0x10
+
+
+# 760 data bits end with octet 92, inside beat 11, and 784 end with beat 11 itself, which
+# leaves the closing beat without octets.
+def test_whole_last_octet_kept_unflagged():
+    frame, outcome = short_data_case(212)
+    assert len(outcome.psdu) == 93 and outcome.psdu == frame.psdu[:93]
+    assert len(outcome.beats) == 12
+    assert (outcome.beats[11].keep, outcome.beats[11].last, outcome.beats[11].user) == (0x1F, 1, 2)
+    frame, outcome = short_data_case(188)
+    assert len(outcome.psdu) == 96 and outcome.psdu == frame.psdu[:96]
+    assert len(outcome.beats) == 13
+    assert (outcome.beats[11].keep, outcome.beats[11].last, outcome.beats[11].user) == (0xFF, 0, 0)
+    assert (outcome.beats[12].keep, outcome.beats[12].last, outcome.beats[12].user) == (0, 1, 2)
+
+
+# The delimiter at octet 64 is parsed, the partial word at octets 92 to 94 is not.
+def test_parser_reads_whole_kept_words_only():
+    _, outcome = short_data_case(200)
+    assert outcome.records == [top.record_word(0, 60, 0, 0), top.record_word(16, 40, 0, 0)]
+
+
+# FAILED SERVICE CODEWORD
+
+def test_failed_service_octet_flags_every_beat():
+    frame, config, _ = small_ppdu()
+    decoded = sent(frame)
+    decoded[0] = top.Decoded(frame.info[0].copy(), 6, fail=True)
+    outcome = top.run(config, decoded)
+    assert outcome.octet_flags.all()
+    assert all(beat.user & 1 for beat in outcome.beats)
+    decoded[0] = top.Decoded(np.zeros(frame.layout.k, np.uint8), 0, truncated=True)
+    assert all(beat.user & 1 for beat in top.run(config, decoded).beats)
+
+
+# Codeword 0 carries SERVICE bits 0 to 11, so a failed codeword 1 spoils SERVICE octet 1
+# and PSDU octet 0 only.
+def test_failed_service_octet_1_flags_its_own_octets_only():
+    psdu = bytes(range(40, 53))
+    frame = ppdu.build(psdu, 9, 10, 10 * (1296 - 12))
+    config = top.Config(9, 10, len(psdu), STATION, 10 * (1296 - 12))
+    decoded = sent(frame)
+    decoded[1] = top.Decoded(frame.info[1].copy(), 6, fail=True)
+    outcome = top.run(config, decoded)
+    assert outcome.octet_flags.tolist() == [True] + [False] * 12
+    assert outcome.psdu == psdu
+
+
+def test_failed_service_codeword_flags_one_octet_psdu():
+    vectors = top_vectors.set_service_fail_short()
+    outcome = top_vectors.evaluate(vectors)
+    assert vectors.frame.layout.data_bits(0) == 12
+    assert [(beat.keep, beat.last, beat.user) for beat in outcome.beats] == [(0x01, 1, 1)]
+    assert outcome.psdu != vectors.frame.psdu
 
 
 # SETS
