@@ -133,9 +133,10 @@ module ldpc_descrambler (
   end
 
   // The upper half of the data word that completes PSDU word j is held beside it, so the
-  // parser sees octets 4j + 4 and 4j + 5 with word j.
+  // parser sees octets 4j + 4 and 4j + 5 with word j. An octet there that is not carried
+  // counts as flagged, since the abort reads only these flags.
   assign next_half = held_half;
-  assign next_flags = held_flags | {2{state_flag}};
+  assign next_flags = held_flags | ~held_carried | {2{state_flag}};
 
   // CLOCK DEMAND
   assign busy = plain_valid | out_valid;

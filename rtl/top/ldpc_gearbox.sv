@@ -38,7 +38,6 @@ module ldpc_gearbox (
   logic [6:0]  kept_count;
   logic [6:0]  reach;
   logic [11:0] touched;
-  logic [3:0]  fill;
 
   // A beat is taken while fewer than 64 bits are held. After the word goes out fewer than
   // 32 remain, so the insertion point is count[4:0] and the shifter starts at a register.
@@ -64,13 +63,10 @@ module ldpc_gearbox (
       kept_carried = carried;
       kept_count = count;
     end
-
-    // Octets of the final word that reach past the buffered bits hold zero fill.
-    for (int i = 0; i < 4; i++) begin
-      fill[i] = final_word & (count < 7'(8 * i + 8));
-    end
   end
 
+  // Octets that only the closing beat touched are not carried. The zero fill of the final word
+  // lies past the 16 bits of that beat, so no carried octet holds any of it and it needs no flag.
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       buffer <= 96'd0;
@@ -114,7 +110,7 @@ module ldpc_gearbox (
 
   always_ff @(posedge word_clk) begin
     out_word <= buffer[31:0];
-    out_flags <= flags[3:0] | fill;
+    out_flags <= flags[3:0];
     out_carried <= carried[3:0];
     out_end <= final_word;
   end
