@@ -247,28 +247,30 @@ further beat. After the TLAST beat and the last codeword it reads STATUS, the
 six counters and the first REC_COUNT records (at most 256) and compares them
 with words 0 to 6 and the record file.
 
-With an abort, how far the packet got before the closing beat depends on the
-pipeline, so the vectors fix only what the rule fixes:
+An aborted packet holds PSDU octets 0 to 11, and the file holds its two
+beats, so the testbench compares it as any other packet. Beyond that:
 
-- ``rx_abort`` rises, and ``sleep_req`` rises with it when word 8 is 1 and
-  stays low otherwise. ``sleep_req`` falls word 9 microseconds (1,000
+- ``rx_abort`` rises within 2,700 cycles of the edge carrying the last LLR of
+  the codeword that word 10 names, and ``sleep_req`` rises with it when word
+  8 is 1 and stays low otherwise. ``sleep_req`` falls word 9 microseconds (1,000
   ``core_clk`` cycles each) after the arm.
-- Every beat before the closing beat equals the beat of the same index in the
-  file, with TLAST and TUSER[1] at 0.
-- The closing beat has TLAST and TUSER[1] set. Its kept octets start at octet
-  0 of the beat and equal the file's beat of the same index. A closing beat
-  without octets has TKEEP 0 and TUSER[0] 0.
 - Only STATUS (mask 0x01) and the first record (at offset 0) are compared,
   because the codewords decoded before the flush depend on timing.
+
+When the codewords end before PSDU_LEN octets, the file holds every octet with
+at least one bit of the data field, and the last beat has TLAST and TUSER[1].
+The bits of that last octet past the end of the data field carry no meaning,
+and the testbench does not compare them.
 
 The model chooses these details, which the specification leaves open:
 
 - The filler for a dropped or truncated codeword is zero bits at the
   descrambler input, so its octets carry the descrambler sequence, with
   TUSER[0] set.
-- TUSER[0] is set on every beat with at least one octet that holds a bit of a
-  failed codeword or of filler. A failed codeword 0 also spoils the
-  descrambler state, but only the beats that hold its own bits are flagged.
+- The bits past the end of the data field are filler too, zeros at the
+  descrambler input.
+- When the data field ends on a beat boundary before PSDU_LEN octets, the
+  packet closes on a beat of its own without octets. No set has this case.
 - CRC_ERR counts only the failures that write a record, never the search
   positions.
 - A marker record is written at the position 65,535 units past the last
@@ -281,7 +283,8 @@ Sets
 ----
 
 All sets arm with at most 6 iterations and use the station address
-02:11:22:33:44:55. Every set but ``workload`` has the early stop on. The code is 11 (1944 bits, rate 5/6) unless the
+02:11:22:33:44:55. Every set but ``workload`` and ``abort_lanes`` has the
+early stop on. The code is 11 (1944 bits, rate 5/6) unless the
 table says otherwise. Most codewords carry up to three weak wrong signs, which
 the engines correct in one or two iterations.
 
@@ -355,6 +358,34 @@ the engines correct in one or two iterations.
      - code 5 (1296 bits, rate 2/3) with N_shrt = 848, so codewords 0 and 1
        carry 142 shortening bits and the rest 141, and no codeword boundary
        falls on an octet
+   * - ``abort_lanes``
+     - 3
+     - code 8 (1944 bits, rate 1/2), early stop off, N_shrt = 2,530: codeword
+       0 carries the SERVICE field and PSDU octets 0 to 13 exactly, and
+       codewords 1 and 2 carry 129 data bits each. A first MPDU of 10 octets
+       to another station with Duration bit 15 set: abort without sleep.
+       Codeword 1 comes on lane 1 right after codeword 0's last LLR (972
+       idle edges), and codeword 2 on lane 2 right after codeword 1's
+   * - ``abort_lanes_4us``, ``abort_lanes_12us``
+     - 3
+     - as ``abort_lanes`` with the early stop on, and codeword 1's marker
+       3,840 or 11,520 edges (4 us or 12 us) after codeword 0's
+   * - ``data_short``
+     - 1
+     - code 8 with N_shrt = 200 and PSDU_LEN 120: the 772 data bits end 4
+       bits into PSDU octet 94, so the packet holds octets 0 to 94, octet 94
+       flagged, and closes with TUSER[1]
+   * - ``service_fail``
+     - 4
+     - code 9 (1944 bits, rate 2/3) filled by a PSDU of 646 octets. Codeword
+       0 does not converge, and its decisions on data bits 0 to 6 are wrong
+       at full confidence, so the descrambler takes a wrong state and every
+       beat is flagged
+   * - ``service_fail_short``
+     - 2
+     - code 9 with N_shrt = 2,568 and PSDU_LEN 1: codeword 0 carries 12
+       SERVICE bits and fails as in ``service_fail``, codeword 1 carries the
+       rest of SERVICE and the octet, whose one beat is flagged
 
 ``marker_gap`` is as short as the marker rule allows, and it is still the
 longest run by far: 1,296 codewords, or about 330 us of lane traffic. Its

@@ -69,18 +69,22 @@ Checks that hold in every run
        a codeword sent after the pulse is an error.
    * - AXI4-Stream
      - Every accepted beat is compared with the file: kept octets, TKEEP,
-       TLAST and TUSER. TVALID stays high and the beat stays unchanged until
-       TREADY takes it, except in a core reset. A beat with no packet
-       expected is an error, and the beat count must equal the file's.
+       TLAST and TUSER. Bits of a kept octet that lie past the end of the
+       data field carry no meaning and are not compared. TVALID stays high
+       and the beat stays unchanged until TREADY takes it, except in a core
+       reset. A beat with no packet expected is an error, and the beat count
+       must equal the file's.
    * - closing beat
-     - After an abort, a lane reset or an ARM while the packet is open, the
-       beats before the closing beat must equal the file's. The closing beat
+     - After a lane reset or an ARM while the packet is open, the beats
+       before the closing beat must equal the file's. The closing beat
        has TLAST and ``tuser[1]``, its TKEEP runs from octet 0, its kept
        octets equal the file's beat of the same index, and with TKEEP 0 it
        has ``tuser[0]`` clear.
    * - ``rx_abort``, ``sleep_req``
      - Never unknown. ``rx_abort`` falls only after an ARM or a core reset.
-       Where the file expects no abort, neither rises.
+       Where the file expects no abort, neither rises. Where it expects one,
+       ``rx_abort`` must rise within 2,700 cycles of the edge carrying the
+       last LLR of the codeword holding PSDU octet 13.
    * - registers
      - Every configuration write answers OKAY. After each PPDU the bench
        reads STATUS and the six counters (as the file's mask selects) and the
@@ -168,7 +172,8 @@ Top runs
 The top bench reads ``tests/cases/top/<set>.*``. For each PPDU it makes the
 register writes of the file, the last of which is the ARM, starts the four
 lanes 25 ns after the ARM response, and sends codeword c on lane c mod 4
-after its idle edges.
+after its idle edges. ``+test=set +set=NAME`` runs one set alone, which is
+not one of the runs below.
 
 .. list-table::
    :header-rows: 1
@@ -185,15 +190,20 @@ after its idle edges.
        steady-state window below.
      - throughput, power activity
    * - ``abort``
-     - Set ``abort_other``: abort, closing beat, ``sleep_req`` rising with
-       ``rx_abort`` and falling at the NAV end (12 us after the ARM, within
-       12 cycles), STATUS after the NAV end and the first record. Prints
-       ``FIGURE abort_cycles`` from the edge carrying the last LLR of the
-       codeword holding PSDU octet 13 to the rise of ``rx_abort``. Then set
-       ``abort_other`` again, with the lanes stopped at the abort and set
+     - Set ``abort_other``: abort, the packet of PSDU octets 0 to 11 closing
+       on its second beat (TKEEP 0x0F, TLAST, ``tuser`` 10), ``sleep_req``
+       rising with ``rx_abort`` and falling at the NAV end (12 us after the
+       ARM, within 12 cycles), STATUS after the NAV end and the first record.
+       Prints ``FIGURE abort_cycles`` from the edge carrying the last LLR of
+       the codeword holding PSDU octet 13 to the rise of ``rx_abort``. Then
+       set ``abort_other`` again, with the lanes stopped at the abort and set
        ``basic`` armed as soon as the closing beat is taken. STATUS must read
        0x6 (ABORTED and SLEEP) between the two, and the new PPDU must come
-       out bit for bit.
+       out bit for bit. Then sets ``abort_lanes``, ``abort_lanes_4us`` and
+       ``abort_lanes_12us``, where codeword 0 holds PSDU octets 0 to 13 and
+       codewords 1 and 2 come later on lanes 1 and 2: ``rx_abort`` within
+       2,700 cycles of codeword 0's last LLR, whenever codeword 1 comes, and
+       the same two-beat packet.
      - abort budget, case B
    * - ``addresses``
      - Sets ``basic`` (own address), ``short_psdu``, ``abort_group``,
@@ -205,8 +215,10 @@ after its idle edges.
        code 10. In ``search_other`` the first delimiter fails its CRC, every
        MPDU goes to another station, and the search finds the second
        delimiter, so PSDU octets 8 to 13 hold a foreign Address 1 that must
-       not lead to an abort.
-     - finding 7, shortening, case A
+       not lead to an abort. Then set ``data_short``, whose one codeword ends
+       4 bits into PSDU octet 94 of 120: 12 beats, the last with TKEEP 0x7F,
+       TLAST and ``tuser`` 11, and ERROR_END set.
+     - finding 7, shortening, case A, data field ending early
    * - ``resets``
      - ``rst_core_n`` alone in mid-packet with a beat waiting on TREADY
        (TVALID must fall at the first edge of the reset), a STATUS read that
@@ -254,12 +266,17 @@ after its idle edges.
      - finding 6
    * - ``fail_first``
      - Set ``fail_first``: a first MPDU to another station in a codeword 0
-       that does not converge. No abort, flagged beats, whole packet. Then
+       that does not converge. No abort, and every beat of the packet
+       flagged, because the descrambler state comes from codeword 0. Then
        set ``marginal``: 32 codewords at 3.2 dB with the early stop on, one
        on every lane every lane period. 15 of them fail at six iterations and
        the others converge after four to six, so a small error in any check
        message shows on the stream. Every beat, counter and record exact.
-     - finding 7, case A, check-node updates
+       Then sets ``service_fail`` and ``service_fail_short``, in which
+       codeword 0 fails with wrong decisions on data bits 0 to 6: ``tuser[0]``
+       on all 81 beats, and on the one beat of a one-octet PSDU that
+       codeword 1 carries.
+     - finding 7, case A, check-node updates, failed SERVICE codeword
    * - ``crc_resync``
      - Sets ``crc_resync`` (CRC-error record, search, resync), ``shortening``
        (code 5, no codeword boundary on an octet) and ``marker_gap`` (offset
