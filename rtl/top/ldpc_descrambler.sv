@@ -11,12 +11,16 @@ module ldpc_descrambler (
   input  logic        in_valid,
   input  logic [31:0] in_word,
   input  logic [3:0]  in_flags,
+  input  logic [3:0]  in_carried,
   input  logic        in_end,
 
   output logic        out_valid,      // PSDU word: octets 4j to 4j + 3
   output logic [31:0] out_word,
   output logic [3:0]  out_flags,
+  output logic [3:0]  out_carried,
   output logic        out_end,
+  output logic [15:0] next_half,      // octets 4j + 4 and 4j + 5
+  output logic [1:0]  next_flags,
   output logic        service_flag,   // a SERVICE octet came from a failed or lost codeword
   output logic        busy
 );
@@ -45,6 +49,7 @@ module ldpc_descrambler (
   logic        plain_valid;
   logic [31:0] plain_word;
   logic [3:0]  plain_flags;
+  logic [3:0]  plain_carried;
   logic        plain_end;
   logic        plain_first;
 
@@ -79,6 +84,7 @@ module ldpc_descrambler (
   always_ff @(posedge plain_clk) begin
     plain_word <= result[31:0];
     plain_flags <= in_flags;
+    plain_carried <= in_carried;
     plain_end <= in_end;
   end
 
@@ -86,15 +92,19 @@ module ldpc_descrambler (
   // PSDU word j is the upper half of data word j and the lower half of data word j + 1.
   logic [15:0] held_half;
   logic [1:0]  held_flags;
+  logic [1:0]  held_carried;
+  logic        state_flag;            // the descrambler state came from a failed or lost codeword
 
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       out_valid <= 1'b0;
       service_flag <= 1'b0;
+      state_flag <= 1'b0;
     end else if (run) begin
       out_valid <= plain_valid & ~plain_first;
       if (plain_valid & plain_first) begin
         service_flag <= |plain_flags[1:0];
+        state_flag <= plain_flags[0];
       end
     end
   end
@@ -110,13 +120,22 @@ module ldpc_descrambler (
     .gated_clk   (output_clk)
   );
 
+  // The state comes from SERVICE octet 0, so every PSDU octet carries that octet's flag.
+  // state_flag loads with the SERVICE word and is in place before PSDU word 0 goes out.
   always_ff @(posedge output_clk) begin
     held_half <= plain_word[31:16];
     held_flags <= plain_flags[3:2];
+    held_carried <= plain_carried[3:2];
     out_word <= {plain_word[15:0], held_half};
-    out_flags <= {plain_flags[1:0], held_flags};
+    out_flags <= {plain_flags[1:0], held_flags} | {4{state_flag}};
+    out_carried <= {plain_carried[1:0], held_carried};
     out_end <= plain_end;
   end
+
+  // The upper half of the data word that completes PSDU word j is held beside it, so the
+  // parser sees octets 4j + 4 and 4j + 5 with word j.
+  assign next_half = held_half;
+  assign next_flags = held_flags | {2{state_flag}};
 
   // CLOCK DEMAND
   assign busy = plain_valid | out_valid;

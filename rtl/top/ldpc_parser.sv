@@ -14,7 +14,10 @@ module ldpc_parser (
   input  logic        in_valid,
   input  logic [31:0] in_word,
   input  logic [3:0]  in_flags,
+  input  logic [3:0]  in_carried,
   input  logic        in_end,
+  input  logic [15:0] in_next_half,   // octets 4j + 4 and 4j + 5
+  input  logic [1:0]  in_next_flags,
   input  logic        service_flag,
 
   // FIRST MPDU
@@ -79,7 +82,10 @@ module ldpc_parser (
   logic        check_valid;
   logic [31:0] check_word;
   logic [3:0]  check_flags;
+  logic [3:0]  check_carried;
   logic        check_end;
+  logic [15:0] check_next_half;
+  logic [1:0]  check_next_flags;
   logic        check_pass;
 
   always_ff @(posedge clk) begin
@@ -103,7 +109,10 @@ module ldpc_parser (
   always_ff @(posedge check_clk) begin
     check_word <= in_word;
     check_flags <= in_flags;
+    check_carried <= in_carried;
     check_end <= in_end;
+    check_next_half <= in_next_half;
+    check_next_flags <= in_next_flags;
     check_pass <= (delimiter_crc(in_word[15:0]) == received_crc(in_word)) & (in_word[31:24] == SIGNATURE);
   end
 
@@ -126,6 +135,9 @@ module ldpc_parser (
   logic [15:0] distance;              // words since the last record
   logic        step;
   logic        is_last;
+  logic [3:0]  inside_psdu;           // octets inside PSDU_LEN
+  logic [3:0]  keep;
+  logic        uncarried;             // an octet inside PSDU_LEN lies past the data field
   logic        full_word;
   logic [13:0] length;
   logic        at_delimiter;
@@ -133,12 +145,22 @@ module ldpc_parser (
   logic [31:0] record_word;
   logic        count_pad;
   logic        count_error;
-  logic [3:0]  keep;
   logic        words_clean;
 
   assign step = run & check_valid & ~finished & ~psdu_empty;
   assign is_last = word_index == last_word;
-  assign full_word = ~is_last | (last_octets == 3'd4);
+
+  // An octet is kept when it lies inside PSDU_LEN and holds a bit of a codeword or of the filler
+  // for a lost one. Only a word of four kept octets is parsed.
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      inside_psdu[i] = ~is_last | (3'(i) < last_octets);
+    end
+  end
+
+  assign keep = inside_psdu & check_carried;
+  assign uncarried = |(inside_psdu & ~check_carried);
+  assign full_word = &keep;
   assign length = {check_word[3:2], check_word[15:4]};
   assign at_delimiter = (skip == 13'd0) & full_word;
 
@@ -163,9 +185,6 @@ module ldpc_parser (
     if (~record & (distance == 16'hFFFF)) begin
       record = 1'b1;
       record_word = {16'b0, word_index[15:0]};
-    end
-    for (int i = 0; i < 4; i++) begin
-      keep[i] = ~is_last | (3'(i) < last_octets);
     end
   end
 
@@ -215,17 +234,17 @@ module ldpc_parser (
     out_keep <= keep;
     out_flags <= check_flags & keep;
     out_last <= is_last | check_end | abort_now;
-    out_error <= (check_end & ~is_last) | abort_now;
+    out_error <= (check_end & (~is_last | uncarried)) | abort_now;
   end
 
   // FIRST MPDU
   // Only a delimiter at offset 0 that passes leads to an abort, and Address 1 must lie
-  // inside its MPDU (octets 4 to 9 of the MPDU, 10 octets at least).
-  logic [31:0] address_low;
-
-  assign first_check = step & (word_index == 19'd3);
-  assign first_address = {check_word[15:0], address_low};
-  assign first_clean = words_clean & ~service_flag & (check_flags[1:0] == 2'b00);
+  // inside its MPDU (octets 4 to 9 of the MPDU, 10 octets at least). Address 1 is PSDU
+  // octets 8 to 13, so it is compared at word 2 with octets 12 and 13 held beside it, and the
+  // abort does not wait for the codeword that holds octets 14 and 15.
+  assign first_check = step & (word_index == 19'd2);
+  assign first_address = {check_next_half, check_word};
+  assign first_clean = words_clean & ~service_flag & (check_flags == 4'b0000) & (check_next_flags == 2'b00);
 
   always_ff @(posedge clk) begin
     if (reset | clear) begin
@@ -239,28 +258,9 @@ module ldpc_parser (
       if (word_index == 19'd1) begin
         first_duration <= check_word[31:16];
       end
-      if (word_index < 19'd3) begin
+      if (word_index < 19'd2) begin
         words_clean <= words_clean & (check_flags == 4'b0000);
       end
-    end
-  end
-
-  // A flush loads a word here that is not Address 1. Address 1 is only compared at word 3 of a
-  // PPDU, after word 2 has loaded it.
-  logic address_clk;
-
-  ldpc_clock_gate u_address_gate (
-    .clk         (root_clk),
-    .enable      ((step & (word_index == 19'd2)) | reset | clear | flush),
-    .test_enable (scan_en),
-    .gated_clk   (address_clk)
-  );
-
-  always_ff @(posedge address_clk) begin
-    if (reset | clear) begin
-      address_low <= 32'd0;
-    end else begin
-      address_low <= check_word;
     end
   end
 
