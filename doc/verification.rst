@@ -344,6 +344,15 @@ change. Of the runs changed later (``abort``, ``addresses``, ``resets`` and
 command, and these four passed in the four-state simulator at seeds 1 and 5.
 The other eight were not run again in the four-state simulator.
 
+The runs changed for the abort bound, the data field that ends early and the
+failed SERVICE codeword (``abort``, ``addresses``, ``fail_first`` and
+``sleep_hold``) were run on the RTL with the three data-path repairs. All
+twelve top runs passed in the bench group of the sign-off command and in the
+four-state simulator at seed 1, and the four changed runs passed there at
+seed 5 as well. In the ``abort`` run ``rx_abort`` rose 625 cycles after the
+last LLR of codeword 0 in ``abort_other``, 2,063 in ``abort_lanes`` and 414
+and 415 in ``abort_lanes_4us`` and ``abort_lanes_12us``.
+
 .. list-table::
    :header-rows: 1
 
@@ -361,7 +370,7 @@ The other eight were not run again in the four-state simulator.
      - at least 3,100
    * - ``abort_cycles``
      - top ``abort``
-     - 626
+     - 625
      - at most 2,700
 
 ``coded_mbps`` is measured over a window of 12,504 ns (codewords 8 to 27).
@@ -371,10 +380,11 @@ on every lane every lane period.
 
 In Verilator the engine runs take about 1.9 s together, none more than
 0.5 s. In the last bench group of the sign-off command, on the RTL with the
-clock roots at the top, the top runs took 30.9 s together: ``crc_resync``
-18.1 s for the 1,296 codewords of ``marker_gap``, ``resets`` 3.1 s,
-``fail_first`` 1.5 s, ``addresses`` 1.4 s, ``lane_marker`` 1.3 s,
-``workload`` 1.2 s, ``abort`` 1.0 s and each of the others under 1 s.
+three data-path repairs, the top runs took 36.4 s together on a shared
+machine: ``crc_resync`` 20.3 s for the 1,296 codewords of ``marker_gap``,
+``resets`` 3.3 s, ``fail_first`` 2.5 s, ``workload`` 1.9 s, ``lane_marker``
+1.7 s, ``abort`` 1.5 s, ``addresses`` 1.4 s, ``long_ampdu`` 1.1 s and each
+of the others under 1 s.
 
 Each checker was seen to fail once on a bad input: a flipped bit in an
 expected beat of each level, a wrong iteration count and a wrong fail flag in
@@ -393,6 +403,18 @@ beat), the early markers in ``resets`` on a lane FIFO that leaves the core
 reset in its release phase in every engine (the codewords came out as
 filler), and the configuration copy in ``rearm`` on a sequencer that copies
 the code in every cycle (beat 4 on).
+
+The six sets for the data-path repairs each failed alone (``+test=set``) on
+the RTL before them, in the four-state simulator. In the ``abort_lanes`` sets
+``rx_abort`` rose 3,073, 4,411 and 12,414 cycles after codeword 0's last LLR,
+and the aborted packet kept PSDU octets 12 to 15 (TKEEP 0xFF on its second
+beat). ``data_short`` closed on a beat with TKEEP 0xFF and ``tuser`` 10.
+``service_fail`` had ``tuser[0]`` clear from beat 20 on, and
+``service_fail_short`` on its one beat. ``abort``, ``addresses``,
+``fail_first`` and ``sleep_hold`` failed in the bench group of the sign-off
+command on the same RTL. The comparison that leaves out the bits past the
+end of the data field failed on a copy of ``data_short`` with a carried bit
+of octet 94 flipped, and passed with a bit past the end flipped.
 
 The lane window assertion fired in both simulators on a copy of the lane
 driver that changes data and marker on the lane edge ("changed 0.000 ns
@@ -588,6 +610,12 @@ Limits
   cycles gives one.
 - In ``overrun_trunc`` the records of the truncated PPDU are not compared,
   because the filler changes how the delimiters in it parse.
+- No set ends its data field before PSDU_LEN octets on a beat boundary, so
+  the closing beat of that case is not checked.
+- In the ``abort_lanes`` sets codeword 0's marker comes 25 ns after the ARM
+  response, as in every set, and not in the first cycle that may carry it.
+  The bound is counted from codeword 0's last LLR, and the later codewords
+  keep their spacing from it.
 - The top bench sees the engines' iteration counts only through the
   counters and the flagged beats, so a decoding fault that still converges
   by the sixth iteration is left to the engine bench.
