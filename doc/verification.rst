@@ -380,11 +380,11 @@ on every lane every lane period.
 
 In Verilator the engine runs take about 1.9 s together, none more than
 0.5 s. In the last bench group of the sign-off command, on the RTL with the
-three data-path repairs, the top runs took 36.4 s together on a shared
-machine: ``crc_resync`` 20.3 s for the 1,296 codewords of ``marker_gap``,
-``resets`` 3.3 s, ``fail_first`` 2.5 s, ``workload`` 1.9 s, ``lane_marker``
-1.7 s, ``abort`` 1.5 s, ``addresses`` 1.4 s, ``long_ampdu`` 1.1 s and each
-of the others under 1 s.
+three data-path repairs, the top runs took 35.8 s together on a shared
+machine: ``crc_resync`` 20.0 s for the 1,296 codewords of ``marker_gap``,
+``resets`` 3.3 s, ``fail_first`` 2.6 s, ``abort`` 2.0 s, ``workload`` 1.8 s,
+``addresses`` 1.2 s, ``lane_marker`` 1.2 s, ``long_ampdu`` 1.1 s and each of
+the others under 1 s.
 
 Each checker was seen to fail once on a bad input: a flipped bit in an
 expected beat of each level, a wrong iteration count and a wrong fail flag in
