@@ -40,6 +40,7 @@ module ldpc_engine
   logic reset;
   logic lane_reset;
   logic lane_reset_core;
+  logic lane_drop;
 
   ldpc_reset_sync u_core_reset_sync (
     .clk        (core_clk),
@@ -54,7 +55,9 @@ module ldpc_engine
   );
 
   // The lane reset is also taken into core_clk, where it empties the FIFO's read side and drops
-  // the codeword being loaded.
+  // the codeword being loaded. Its synchronizer asserts at once, and holds a short pulse for the
+  // flag synchronizer behind it, which the read side and the loader take instead, so that all of
+  // their registers see the drop in the same cycle.
   ldpc_reset_sync u_lane_reset_core_sync (
     .clk        (core_clk),
     .rst_n      (rst_lane_n),
@@ -64,6 +67,13 @@ module ldpc_engine
   assign reset           = !core_reset_n;
   assign lane_reset      = !lane_reset_n;
   assign lane_reset_core = !lane_reset_core_n;
+
+  ldpc_sync u_lane_drop_sync (
+    .clk      (core_clk),
+    .reset    (reset),
+    .async_in (lane_reset_core),
+    .sync_out (lane_drop)
+  );
 
   // CONTROL
   logic                  flush;
@@ -103,7 +113,7 @@ module ldpc_engine
     .lane_mark       (lane_mark),
     .clk             (core_clk),
     .reset           (reset),
-    .lane_reset_core (lane_reset_core),
+    .lane_drop       (lane_drop),
     .flush           (flush),
     .entry_valid     (entry_valid),
     .entry           (entry),
@@ -130,7 +140,7 @@ module ldpc_engine
     .reset        (reset),
     .flush        (flush),
     .armed        (armed),
-    .lane_drop    (lane_reset_core),
+    .lane_drop    (lane_drop),
     .column_words (column_words),
     .entry_valid  (entry_valid),
     .entry        (entry),

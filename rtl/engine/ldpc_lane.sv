@@ -9,7 +9,7 @@ module ldpc_lane
 
   input  logic                        clk,
   input  logic                        reset,
-  input  logic                        lane_reset_core,
+  input  logic                        lane_drop,
   input  logic                        flush,
   output logic                        entry_valid,
   output logic [LANE_ENTRY_WIDTH-1:0] entry,
@@ -32,7 +32,7 @@ module ldpc_lane
     .write_entry     (captured),
     .clk             (clk),
     .reset           (reset),
-    .lane_reset_core (lane_reset_core),
+    .lane_drop       (lane_drop),
     .flush           (flush),
     .read_valid      (entry_valid),
     .read_entry      (entry),

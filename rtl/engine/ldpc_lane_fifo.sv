@@ -10,7 +10,7 @@ module ldpc_lane_fifo
   // CORE SIDE
   input  logic                        clk,
   input  logic                        reset,
-  input  logic                        lane_reset_core, // rst_lane_n synchronized into core_clk
+  input  logic                        lane_drop,      // rst_lane_n synchronized into core_clk
   input  logic                        flush,
   output logic                        read_valid,
   output logic [LANE_ENTRY_WIDTH-1:0] read_entry,
@@ -115,17 +115,17 @@ module ldpc_lane_fifo
     phase_next = phase;
     case (phase)
       RUN: begin
-        if (lane_reset_core) begin
+        if (lane_drop) begin
           phase_next = WAIT_ACK;
         end
       end
       WAIT_ACK, HOLD: begin
-        if (ack_seen && !lane_reset_core) begin
+        if (ack_seen && !lane_drop) begin
           phase_next = RELEASE;
         end
       end
       default: begin
-        if (lane_reset_core) begin
+        if (lane_drop) begin
           phase_next = WAIT_ACK;
         end else if (!ack_seen) begin
           phase_next = RUN;
@@ -144,7 +144,7 @@ module ldpc_lane_fifo
     end
   end
 
-  assign read_reset = reset || lane_reset_core || phase != RUN;
+  assign read_reset = reset || lane_drop || phase != RUN;
 
   // READ SIDE
   logic [POINTER_WIDTH-1:0] write_gray_seen;

@@ -188,13 +188,18 @@ module ldpc_loader
   end
 
   // MARKERS
+  // A marker at the head in the cycle of a lane drop goes with the drop. The FIFO may hand over
+  // a stale entry in the cycle before the drop reaches it, and that entry must not open a bank or
+  // push a record.
+  logic marker;
   logic start;
   logic truncate;
   logic overrun;
 
-  assign start    = at_marker && armed && !open && bank_free != 2'b00;
-  assign truncate = at_marker && armed && open;
-  assign overrun  = at_marker && armed && !open && bank_free == 2'b00;
+  assign marker   = at_marker && armed && !lane_drop;
+  assign start    = marker && !open && bank_free != 2'b00;
+  assign truncate = marker && open;
+  assign overrun  = marker && !open && bank_free == 2'b00;
 
   always_ff @(posedge loader_clk) begin
     if (clear) begin
