@@ -2,7 +2,7 @@
 module ldpc_axil (
   input  logic        clk,
   input  logic        reset,
-  input  logic        core_reset,          // core domain in reset, asserted without delay
+  input  logic        core_reset,          // core domain in reset, a core_clk register
   input  logic        scan_en,
 
   // AXI4-LITE

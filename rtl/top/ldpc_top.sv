@@ -99,13 +99,13 @@ module ldpc_top (
   // RESET SYNCHRONIZERS
   logic       core_rst_sync_n;
   logic       cfg_rst_sync_n;
-  logic       core_rst_cfg_sync_n;
   logic [3:0] lane_rst_n;
   logic [3:0] lane_rst_sync_n;
   logic       reset;
   logic       cfg_reset;
   logic       core_reset_cfg;
   logic [3:0] lane_reset;
+  logic [3:0] lane_reset_async;
 
   assign lane_rst_n = {rst_lane3_n, rst_lane2_n, rst_lane1_n, rst_lane0_n};
 
@@ -121,13 +121,6 @@ module ldpc_top (
     .rst_sync_n (cfg_rst_sync_n)
   );
 
-  // The cfg side sees the core reset at once and until after the core has left it.
-  ldpc_reset_sync u_core_reset_cfg_sync (
-    .clk        (clk_cfg),
-    .rst_n      (rst_core_n),
-    .rst_sync_n (core_rst_cfg_sync_n)
-  );
-
   for (genvar k = 0; k < 4; k++) begin : g_lane_reset
     ldpc_reset_sync u_lane_reset_sync (
       .clk        (clk_core),
@@ -138,8 +131,29 @@ module ldpc_top (
 
   assign reset = ~core_rst_sync_n;
   assign cfg_reset = ~cfg_rst_sync_n;
-  assign core_reset_cfg = ~core_rst_cfg_sync_n;
-  assign lane_reset = ~lane_rst_sync_n;
+  assign lane_reset_async = ~lane_rst_sync_n;
+
+  // RESET FLAGS
+  // A reset synchronizer asserts at once, so logic that it does not reset reads it through two
+  // more flops. The core flag keeps no reset of its own, since it must rise while the core is in
+  // reset. The configuration side reads it as a core_clk register, like the status.
+  ldpc_sync u_core_reset_flag_sync (
+    .clk      (clk_core),
+    .reset    (1'b0),
+    .async_in (reset),
+    .sync_out (core_reset_cfg)
+  );
+
+  // The lane synchronizers reset nothing here. They hold a short lane reset pulse until the
+  // flags have taken it.
+  ldpc_sync #(
+    .WIDTH (4)
+  ) u_lane_reset_flag_sync (
+    .clk      (clk_core),
+    .reset    (reset),
+    .async_in (lane_reset_async),
+    .sync_out (lane_reset)
+  );
 
   // REGISTERS ON CFG_CLK
   logic        arm_level;
