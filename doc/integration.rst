@@ -149,7 +149,8 @@ we suggest this order:
    then has no effect.
 
 A synchronizer needs clock edges to release, so each clock must run for at
-least three of its cycles after its reset rises. On a lane, the demapper
+least three of its cycles after its reset rises, and ``core_clk`` for five
+after ``rst_core_n`` or a lane reset rises. On a lane, the demapper
 sends its first marker on the sixth edge of the lane clock (rising or
 falling) after the lane reset rises, or later, and sends no marker in the
 first 30 ns after ``rst_core_n`` rises.

@@ -519,12 +519,15 @@ and is taken at the next ARM.
 - Unused bits read 0 and ignore writes.
 - Accesses that need the core logic (any write to CTRL, reads of STATUS, of
   the counters at 0x028 to 0x03C and of the records) answer SLVERR while the
-  configuration side sees the core domain in reset. It sees it from the fall
-  of ``rst_core_n`` until the second rising edge of ``cfg_clk`` after the
-  rise (the third when the release misses the synchronizer's recovery time).
-  A read is judged in the cycle of its AR handshake and a write in the cycle
-  before BVALID rises. Such a read returns 0, except STATUS, which returns
-  0x20 (CORE_RESET). A CTRL write answered with SLVERR has no effect.
+  configuration side sees the core domain in reset. It sees it from the
+  second rising edge of ``core_clk`` after ``rst_core_n`` falls (the third
+  when the fall meets the synchronizer's setup time) until the fourth after
+  it rises (the fifth when the release misses the synchronizer's recovery
+  time). A read is judged in the cycle of its AR handshake and a write in the
+  cycle before BVALID rises. Such a read returns 0, except STATUS, which
+  returns 0x20 (CORE_RESET). A CTRL write answered with SLVERR has no effect.
+  A CTRL write judged before the configuration side sees the reset answers
+  OKAY, and its ARM is lost in the reset.
 
 Register map
 ------------
@@ -785,8 +788,8 @@ Requests that meet
        cycle without a write. A read of the record written in that cycle
        returns the new record. A record at or above REC_COUNT, as it stands
        when the read reaches the RAM, reads 0.
-   * - Read of STATUS, a counter or a record, or a CTRL write, while the core
-       domain is in reset
+   * - Read of STATUS, a counter or a record, or a CTRL write, while the
+       configuration side sees the core domain in reset
      - SLVERR. STATUS returns 0x20 (CORE_RESET), the others read 0, and the
        CTRL write has no effect.
    * - ARM while a PPDU is open
@@ -850,8 +853,10 @@ Resets during a transfer
        ends without TLAST on both sides, because the MAC shares the reset as
        ARESETn.
    * - ``rst_core_n`` while a record read or a CTRL write is pending
-     - The access completes with SLVERR. Configuration registers answer as
-       usual and keep their values.
+     - A record read completes with SLVERR. A CTRL write completes with
+       SLVERR when the configuration side sees the reset in the cycle that
+       judges it, and otherwise with OKAY, its ARM lost in the reset.
+       Configuration registers answer as usual and keep their values.
    * - ``rst_core_n`` while a lane carries a codeword
      - The lane FIFO resets as a whole and the codeword is lost. After the
        release the write side restarts once the reset handshake between the
@@ -892,8 +897,8 @@ After a reset ends, the first access behaves as follows.
    * - Access that needs the core in the first cycles after ``rst_core_n``
        rises
      - SLVERR while the configuration side still sees the core reset (until
-       the second rising edge of ``cfg_clk`` after the release, or the third),
-       OKAY after.
+       the fourth rising edge of ``core_clk`` after the release, or the
+       fifth), OKAY after.
    * - TREADY in the first cycle after ``rst_core_n`` rises
      - Ignored. No beat is sent before the next ARM.
    * - ``ctl_arm`` at an engine's pins in the first cycles after its

@@ -767,8 +767,8 @@ Six cases found in a second review of the top are settled as follows.
   ``ctl_arm`` and the next are discarded, because the flush only takes effect
   after them, and the skid buffers and slots are cleared.
 - While the core domain is in reset, the configuration side reports it in
-  STATUS.CORE_RESET, and accesses that need the core logic answer SLVERR. An
-  access pending when ``rst_core_n`` asserts completes with SLVERR.
+  STATUS.CORE_RESET, and accesses that need the core logic answer SLVERR. A
+  record read pending when ``rst_core_n`` asserts completes with SLVERR.
 - The budgets of the ``core_clk`` ports are measured from the mean arrival of
   ``core_clk`` at the port registers, because the MAC and the demapper were
   built to the same 550 ps insertion.
@@ -783,10 +783,13 @@ released through a two-flop reset synchronizer in each level. Functional
 registers reset synchronously from the synchronizer output, because the ASAP7
 scan flops have no asynchronous reset. A synchronizer's output asserts at
 once and releases on the second rising edge of its clock after the reset pin
-rises (the third when the release misses the flops' recovery time). No port
-accepts a transfer while the logic behind it is in reset. Every unit and macro
-clock gate is open during the synchronous reset, and every register-level gate
-whose group has a reset value too, so that registers behind a gate are reset.
+rises (the third when the release misses the flops' recovery time). Logic
+that a reset synchronizer does not reset reads its output through a further
+two-flop synchronizer on ``core_clk``, which asserts and releases two edges
+later. No port accepts a transfer while the logic behind it is in reset.
+Every unit and macro clock gate is open during the synchronous reset, and every
+register-level gate whose group has a reset value too, so that registers behind
+a gate are reset.
 
 .. list-table::
    :header-rows: 1
@@ -809,11 +812,14 @@ whose group has a reset value too, so that registers behind a gate are reset.
        ``sleep_req`` are low and the NAV count stops. ``rst_core_n`` is the
        ARESETn of the AXI4-Stream, shared with the MAC, so an unfinished packet
        ends with the reset on both sides. The configuration side sees the core
-       reset at once and until its own synchronizer on ``cfg_clk`` releases,
-       after the core side has. Meanwhile STATUS reads 0x20 (CORE_RESET) and,
-       like CTRL, the counters and the records, answers SLVERR. A record read
-       or CTRL write pending when the reset asserts completes with SLVERR. The
-       configuration registers keep their values.
+       reset through a synchronizer on ``core_clk``, from the second rising
+       edge of ``core_clk`` after ``rst_core_n`` falls until the second after
+       the core side has left reset. Meanwhile STATUS reads 0x20 (CORE_RESET)
+       and, like CTRL, the counters and the records, answers SLVERR. A record
+       read pending when the reset asserts completes with SLVERR, and a CTRL
+       write judged before the configuration side sees the reset answers OKAY
+       and its ARM is lost in the reset. The configuration registers keep
+       their values.
    * - ``rst_cfg_n``
      - (no such port)
      - The AXI4-Lite slave and the configuration registers return to their
@@ -823,8 +829,9 @@ whose group has a reset value too, so that registers behind a gate are reset.
        dropped, and the core side's record port returns to idle.
    * - ``rst_laneK_n`` (engine ``rst_lane_n``)
      - The capture flops and the FIFO write side reset. The reset is also
-       synchronized into ``core_clk``, where it empties the read side and
-       abandons a partly received codeword without a report.
+       synchronized into ``core_clk``, where from the second rising edge
+       after the fall it empties the read side and abandons a partly received
+       codeword without a report.
      - A lane reset while a PPDU runs ends that PPDU. An open packet closes
        with TLAST and the error flag after a prefix of the PSDU, STATUS.ERROR_END
        is set, and records from the engines are discarded until the next ARM.

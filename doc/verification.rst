@@ -209,8 +209,9 @@ after its idle edges.
      - finding 7, shortening, case A
    * - ``resets``
      - ``rst_core_n`` alone in mid-packet with a beat waiting on TREADY
-       (TVALID must fall at the first edge of the reset), a STATUS read that
-       meets the reset (SLVERR with CORE_RESET), CW_OK during the reset
+       (TVALID must fall at the first edge of the reset), a STATUS read
+       issued once the configuration side sees the reset (SLVERR with
+       CORE_RESET), CW_OK during the reset
        (SLVERR), CODE kept through it, and a STATUS read and TREADY in the
        first cycle after the release. ``rst_cfg_n`` alone after a read was
        accepted (BVALID and RVALID low in the reset), an ID read in the first
@@ -554,9 +555,11 @@ has no delays.
 Limits
 ======
 
-- The STATUS read that meets the core reset is issued as the reset asserts.
-  Whether it is still pending inside the slave at that moment depends on the
-  slave's latency, which the bench does not see.
+- The STATUS read during the core reset is issued at the second rising edge
+  of ``core_clk`` after the fall, from which the configuration side sees the
+  reset. No run issues an access inside the first two edges, where the
+  answer depends on the synchronizer, and no run holds a record read or a
+  CTRL write pending as the core reset asserts.
 - A marker within the lane edges after a release whose outcome the
   interface document leaves open (the third to fifth rising edge) is not
   sent, and neither is a marker within 10 ns of ``ctl_arm``.
