@@ -78,7 +78,7 @@ load_ff = 4
 scheme = "other"
 from = ["rst_core_n", "rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n"]
 to = ["u_engine*.rst_core_n", "u_engine*.rst_lane_n"]
-reason = "engine reset pins: inside each engine they reach only its reset synchronizers (rst_core_n the core one, rst_lane_n the lane one and the lane reset's core-side synchronizer), checked by the engine's own sign-off run"
+reason = "engine reset pins: inside each engine they reach only its reset synchronizers (rst_core_n the core one, rst_lane_n the lane one and the lane reset's core-side synchronizer, which the FIFO read side and the loader read through a further two-flop synchronizer), checked by the engine's own sign-off run"
 
 # Outside shift the scan inputs are static: they reach only SI pins, which scan_en holds off.
 [[crossing]]
@@ -91,7 +91,7 @@ reason = "scan inputs, static outside shift; inside each engine they reach only 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_cfg_n", "rst_lane0_n", "rst_lane1_n", "rst_lane2_n", "rst_lane3_n"]
-reason = "asynchronous reset pins, released through a reset synchronizer in each domain"
+reason = "asynchronous reset pins, each taken by reset synchronizers that assert at once, release on the second edge after the pin rises and reset only their own domain's registers; the configuration side's view of the core reset and the sequencer's lane events, which they do not reset, read them through a further two-flop synchronizer on core_clk that asserts and releases on that clock"
 
 # UNREAD INPUTS
 [[allow]]

@@ -65,7 +65,7 @@ load_ff = 4
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_lane_n"]
-reason = "asynchronous reset pins, each released through a reset synchronizer in its domain"
+reason = "asynchronous reset pins, each taken by a reset synchronizer in its domain that asserts at once and releases on the second edge after the pin rises; the lane reset's core-side synchronizer resets no register itself, and the FIFO read side and the loader read it through a further two-flop synchronizer on core_clk, so they see the drop assert and release on that clock"
 
 [[crossing]]
 scheme = "synchroniser"
