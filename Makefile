@@ -642,7 +642,8 @@ check-flat-timing-engine: flow/flat_timing.tcl flow/read_flat.tcl flow/check_com
 # whose SE comes from scan_en, and every pin where the released shift constraints' FIFO-word
 # exception ends must be such a D pin. The released shift constraints, the shift constraints with
 # the lane clock delayed, and the capture constraints are each checked. The top has no such
-# exception and no data synchronizer of its own.
+# exception. Its data synchronizers, and the engine's lane drop, take only reset synchronizer
+# outputs on core_clk, and their first stages may feed only their own second stage.
 SYNC_STAGE_SDCS := constraints/ldpc_engine_shift.sdc constraints/ldpc_engine_shift_balanced.sdc constraints/ldpc_engine_capture.sdc
 check-sync-stages-engine: $(ENGINE_NETLIST) tests/netlist/sync_stages.py tests/netlist/scan_chains.py
 	@status=0; for sdc in $(SYNC_STAGE_SDCS); do \
@@ -823,6 +824,10 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS) $(GATE_DUTY)/workload.log
 	--instance 'u_lane.u_fifo.u_ack_sync.sync_out$$_SDFF_PP0_' --pin SE --to "1'b0"
 	python3 tests/mutants/netlist_mutant.py --netlist $(ENGINE_NETLIST) --out $(OWN_BAD)/word_reader_tied/ldpc_engine.v \
 	--instance 'u_loader.queue[0][0]$$_DFFE_PP_' --pin SE --to "1'b0"
+	python3 tests/mutants/netlist_mutant.py --netlist $(ENGINE_NETLIST) --out $(OWN_BAD)/drop_from_data/ldpc_engine.v \
+	--instance 'u_lane_drop_sync.meta$$_SDFF_PP0_' --pin D --to-net-of 'u_loader.open$$_SDFFE_PP0P_' QN
+	python3 tests/mutants/netlist_mutant.py --netlist $(TOP_NETLIST) --out $(OWN_BAD)/flag_read/ldpc_top.v \
+	--instance 'u_sequencer.running$$_SDFFE_PP0P_' --pin D --to-net-of 'u_core_reset_flag_sync.meta$$_DFF_P_' QN
 	python3 tests/mutants/netlist_mutant.py --netlist $(ENGINE_NETLIST) --out $(OWN_BAD)/lockup_bypass/ldpc_engine.v \
 	--instance 'u_decoder.g_lane[0].u_check_node.new_message[0]$$_DFF_P_' --pin SI --to-net-of 'u_lane.u_fifo.mem[1][15]$$_DFFE_PP_' QN
 	sed 's/-period 1000/-period 700/' constraints/ldpc_engine_func.sdc > $(OWN_BAD)/ldpc_engine_func.sdc
@@ -850,6 +855,8 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS) $(GATE_DUTY)/workload.log
 	$(call expect_failure,view_unmerged_gds,ldpc_engine: no layout merged,$(or $(PYTHON_EXE),python3) flow/check_views.py gds --level ldpc_top --gds $(OWN_BAD)/views/ldpc_top.gds --def $(TOP)/final.def --netlist $(TOP)/final.v --block ldpc_engine)
 	$(call expect_failure,sync_meta_read,FAIL unexpected reader D of u_lane.u_fifo.u_hold_sync.meta,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/meta_read/ldpc_engine.v)
 	$(call expect_failure,sync_second_stage_tied,has its SE tied to 1.b0,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/second_stage_tied/ldpc_engine.v)
+	$(call expect_failure,sync_drop_from_data,u_lane_drop_sync.meta.*FAIL D comes from u_loader.open,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/drop_from_data/ldpc_engine.v)
+	$(call expect_failure,sync_flag_read,FAIL unexpected reader D of u_sequencer.running,$(OWN_MAKE) check-sync-stages-top TOP_NETLIST=$(OWN_BAD)/flag_read/ldpc_top.v)
 	$(call expect_failure,word_reader_tied,FAIL word reader D of u_loader.queue.0..0.* has its SE tied,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/word_reader_tied/ldpc_engine.v)
 	$(call expect_failure,chain_lockup_bypassed,FAIL ldpc_engine chain 0: .* without a lockup latch,$(OWN_MAKE) check-chain-links-engine ENGINE_NETLIST=$(OWN_BAD)/lockup_bypass/ldpc_engine.v OWN_ENGINE=$(OWN_BAD)/lockup_bypass)
 	@mkdir -p $(OWN_BAD)/engine_changed/ldpc_engine && cp $(RELEASED)/ldpc_engine/final.v $(RELEASED)/ldpc_engine/final.gds \

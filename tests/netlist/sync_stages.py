@@ -362,20 +362,110 @@ def check_word_readers(level, word_patterns, reader_patterns, scan_enable):
     return failures
 
 
-def check_none(level, expected, blocks):
-    """A level without the exception: no data synchronizer outside its blocks."""
-    failures = []
-    if expected:
-        failures.append(f"{len(expected)} {SYNCHRONIZER} first stages outside {' '.join(blocks) or 'any block'}, "
-                        f"such as {expected[0]}, and no exception for them")
-        print(f"FAIL {failures[-1]}")
+def stage_name(name):
+    """A register's name as the RTL gives it, without what synthesis appends."""
+    return name.split("$")[0]
+
+
+def reset_synchronizer(level, name):
+    """The output flop of a reset synchronizer, whose D comes from a flop with D tied."""
+    source, _ = level.source(level.pins(name).get("D"))
+    driver = re.fullmatch(r"from (\S+) \((\S+)\)", source)
+    if not driver or not level.views[driver.group(1)].register:
+        return False
+    first, _ = level.source(level.pins(driver.group(1)).get("D"))
+    return first.startswith("tied")
+
+
+def flag_cone(level, net):
+    """The registers and other sources behind a net, through gates."""
+    registers, others, queue, seen = set(), set(), [net], set()
+    while queue:
+        net = queue.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        if net is None:
+            others.add("an unconnected pin")
+            continue
+        if re.fullmatch(r"1'b[01]", net):
+            continue
+        if level.port(net) == "input" or net not in level.driver:
+            others.add(f"port {net}" if level.port(net) else f"undriven net {net}")
+            continue
+        name, _ = level.driver[net]
+        view = level.views[name]
+        if view.register:
+            registers.add(name)
+        elif view.gate:
+            queue += [level.pins(name).get(pin) for pin in view.inputs]
+        else:
+            others.add(f"{name} ({view.name})")
+    return registers, others
+
+
+def check_flag(level, name, scan_enable):
+    """A data synchronizer at a level without the exception takes reset flags on its own clock."""
+    problems = []
+    registers, others = flag_cone(level, level.pins(name).get("D"))
+    problems += [f"D comes from {other}" for other in sorted(others)]
+    problems += [f"D comes from {register}, not a reset synchronizer" for register in sorted(registers)
+                 if not reset_synchronizer(level, register)]
+    if not registers:
+        problems.append("D comes from no reset synchronizer")
+    accepted, rejected, gates = level.readers_of(name, scan_enable)
+    swapped = any(view.scan for view in level.views.values())
+    second = stage_name(name).replace(f".{FIRST_STAGE}", ".sync_out", 1)
+    for reader in accepted + rejected:
+        found = re.match(r"\w+ of (\S+) \(", reader)
+        if not found or stage_name(found.group(1)) != second:
+            problems.append(f"unexpected reader {reader}, not {second}")
+        # A netlist from before the scan swap has only plain flops, and the second stage is one.
+        elif reader in rejected and (swapped or not reader.endswith("is not a scan flop")):
+            problems.append(f"unexpected reader {reader}")
+    if not accepted and not rejected:
+        problems.append("no reader")
+    print(f"{name} ({level.views[name].name}): reset flag from {', '.join(sorted(registers)) or 'nothing'}, "
+          f"read through {gates} gate{'' if gates == 1 else 's'}{'' if problems else ', PASS'}")
+    for problem in problems:
+        print(f"{name}: FAIL {problem}")
+    return [f"{name}: {problem}" for problem in problems]
+
+
+def check_none(level, expected, blocks, scan_enable):
+    """A level without the exception: its data synchronizers, if any, take reset flags alone."""
+    failures, flags = [], []
     for name, view in level.views.items():
         if view.register and STAGE_NAME.search(name):
             source, _ = level.source(level.pins(name).get("D"))
-            tied = source.startswith("tied")
-            print(f"{name} ({view.name}): D {source}, {'a reset synchronizer' if tied else 'FAIL a data synchronizer'}")
-            if not tied:
+            if source.startswith("tied"):
+                print(f"{name} ({view.name}): D {source}, a reset synchronizer")
+            elif stage_name(name) in expected:
+                flags.append(stage_name(name))
+                failures += check_flag(level, name, scan_enable)
+            else:
+                print(f"{name} ({view.name}): D {source}, FAIL a first stage that the RTL does not imply")
                 failures.append(f"{name}: a synchronizer first stage with D {source}")
+    missing = [stage for stage in expected if stage not in flags]
+    counted = f"{len(flags)} reset flag first stages in the netlist, {len(expected)} implied by the RTL"
+    print(counted if not missing else f"FAIL {counted}, missing {missing[0]}")
+    if missing:
+        failures.append(counted)
+    return len(flags), failures
+
+
+def check_flags(level, flags, scan_enable):
+    """First stages that the patterns leave out, each of which must take reset flags alone."""
+    failures, found = [], []
+    for name, view in level.views.items():
+        if view.register and stage_name(name) in flags:
+            found.append(stage_name(name))
+            failures += check_flag(level, name, scan_enable)
+    missing = [stage for stage in flags if stage not in found]
+    counted = f"{len(found)} reset flag first stages outside the patterns, {len(flags)} implied by the RTL"
+    print(counted if not missing else f"FAIL {counted}, missing {missing[0]}")
+    if missing:
+        failures.append(counted)
     return failures
 
 
@@ -388,7 +478,7 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+", type=Path)
     parser.add_argument("--blocks", nargs="*", default=[], help="modules kept as black boxes at this level")
     parser.add_argument("--no-stages", action="store_true",
-                        help="the level has no first-stage exception and no data synchronizer of its own")
+                        help="the level has no first-stage exception, and its data synchronizers take reset flags")
     parser.add_argument("--scan-enable", default="scan_en")
     parser.add_argument("--scan-in", default="scan_in")
     args = parser.parse_args()
@@ -410,7 +500,7 @@ def main():
                 raise Unreadable(f"{args.sdc} sets first_stages, so the level needs the full check")
             print(f"no first-stage exception in {args.sdc}")
             print(f"RTL: {len(expected)} {SYNCHRONIZER} first stages outside {' '.join(args.blocks) or 'any block'}")
-            failures = check_none(level, expected, args.blocks)
+            count, failures = check_none(level, expected, args.blocks, args.scan_enable)
         else:
             if patterns is None:
                 raise Unreadable(f"{args.sdc} has no 'set first_stages' line")
@@ -418,6 +508,7 @@ def main():
             selected = [bit for bit in expected if any(glob(pattern).fullmatch(bit) for pattern in patterns)]
             print(f"RTL: {len(selected)} of {len(expected)} {SYNCHRONIZER} first-stage bits selected by the patterns")
             count, failures = check_stages(level, patterns, selected, args.scan_enable, args.scan_in)
+            failures += check_flags(level, [bit for bit in expected if bit not in selected], args.scan_enable)
             words, _ = stage_patterns(args.sdc, "fifo_words")
             readers, _ = stage_patterns(args.sdc, "word_readers", "get_pins")
             if (words is None) != (readers is None):
