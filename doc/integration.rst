@@ -306,7 +306,7 @@ signed off from release 1.2 (specification, Test-mode timing).
 A pattern is shifted in, given exactly one capture pulse on ``scan_clk`` with
 ``scan_en`` at 0, and shifted out. ``scan_en`` must change while ``scan_clk``
 is low, and ``test_mode`` stays at 1 throughout. Pattern generation must treat
-the first stage of every data synchronizer as unknown after a shift, so that
+the first stage of every lane FIFO synchronizer as unknown after a shift, so that
 the second stage is unknown after the capture pulse and is masked in the
 unloaded pattern. These are the 10 second stages of each engine's lane FIFO
 (``u_lane.u_fifo.u_write_pointer_sync``, ``u_read_pointer_sync``,

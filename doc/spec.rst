@@ -1484,9 +1484,9 @@ the ``scan_clk`` pin, so a hold check between them carries the 5% derates of
 both whole trees, about 67 ps at SS and 38 ps at FF, where a path inside one
 tree carries only those of the branches below their common buffer. The
 FIFO words meet hold at their readers (the loader's queue, its ``awake`` flag
-and the read side's pointers) with the lane clock delayed. Every synchronizer
-first stage is fed straight from a register of the other tree, and each still
-misses hold at FF, by up to 32 ps in the flat check. A first stage is out of
+and the read side's pointers) with the lane clock delayed. Every first stage
+of the lane FIFO's synchronizers is fed straight from a register of the other
+tree, and each still misses hold at FF, by up to 32 ps in the flat check. A first stage is out of
 every chain and its only reader is a scan flop:
 
 - in ``shift`` that reader takes SI, so the first stage's value is never
@@ -1550,10 +1550,12 @@ simulates a shift through every chain.
 A test pattern is shifted in with ``test_mode`` and ``scan_en`` at 1, given
 one ``scan_clk`` pulse with ``scan_en`` at 0 (capture), and shifted out with
 ``scan_en`` at 1 again. ``scan_en`` changes while ``scan_clk`` is low. The
-second stage of every data synchronizer (the FIFO's write and read pointers,
-its reset acknowledge and hold flag, 10 bits in each engine) must be taken as
-unknown in the unloaded pattern, because the capture pulse loads it from a
-first stage whose value after the shift is not timed.
+second stage of every lane FIFO synchronizer (the FIFO's write and read
+pointers, its reset acknowledge and hold flag, 10 bits in each engine) must be
+taken as unknown in the unloaded pattern, because the capture pulse loads it
+from a first stage whose value after the shift is not timed. The reset flag
+synchronizers take reset synchronizer outputs of their own tree, so they are
+timed in every mode and need no mask.
 
 Budgets
 =======
