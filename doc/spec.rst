@@ -831,7 +831,8 @@ a gate are reset.
      - The capture flops and the FIFO write side reset. The reset is also
        synchronized into ``core_clk``, where from the second rising edge
        after the fall it empties the read side and abandons a partly received
-       codeword without a report.
+       codeword without a report. A marker that reaches the loader in that
+       cycle is dropped with it.
      - A lane reset while a PPDU runs ends that PPDU. An open packet closes
        with TLAST and the error flag after a prefix of the PSDU, STATUS.ERROR_END
        is set, and records from the engines are discarded until the next ARM.
