@@ -521,7 +521,7 @@ and is taken at the next ARM.
   the counters at 0x028 to 0x03C and of the records) answer SLVERR while the
   configuration side sees the core domain in reset. It sees it from the
   second rising edge of ``core_clk`` after ``rst_core_n`` falls (the third
-  when the fall meets the synchronizer's setup time) until the fourth after
+  when the fall is within the setup time of the first) until the fourth after
   it rises (the fifth when the release misses the synchronizer's recovery
   time). A read is judged in the cycle of its AR handshake and a write in the
   cycle before BVALID rises. Such a read returns 0, except STATUS, which
