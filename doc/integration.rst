@@ -149,7 +149,8 @@ we suggest this order:
    then has no effect.
 
 A synchronizer needs clock edges to release, so each clock must run for at
-least three of its cycles after its reset rises. On a lane, the demapper
+least three of its cycles after its reset rises, and ``core_clk`` for five
+after ``rst_core_n`` or a lane reset rises. On a lane, the demapper
 sends its first marker on the sixth edge of the lane clock (rising or
 falling) after the lane reset rises, or later, and sends no marker in the
 first 30 ns after ``rst_core_n`` rises.
@@ -305,7 +306,7 @@ signed off from release 1.2 (specification, Test-mode timing).
 A pattern is shifted in, given exactly one capture pulse on ``scan_clk`` with
 ``scan_en`` at 0, and shifted out. ``scan_en`` must change while ``scan_clk``
 is low, and ``test_mode`` stays at 1 throughout. Pattern generation must treat
-the first stage of every data synchronizer as unknown after a shift, so that
+the first stage of every lane FIFO synchronizer as unknown after a shift, so that
 the second stage is unknown after the capture pulse and is masked in the
 unloaded pattern. These are the 10 second stages of each engine's lane FIFO
 (``u_lane.u_fifo.u_write_pointer_sync``, ``u_read_pointer_sync``,
