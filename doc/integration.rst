@@ -326,10 +326,10 @@ inputs held still in shift.
 
 An engine alone is timed in the test modes with the ``lane_clk`` pin as a clock
 of its own (``scan_lane_clk``), whose source latency is the pin difference that
-the top delivers (specification, Test-mode clocks). An SoC that times the
-engine on its own in capture must read ``constraints/ldpc_engine_capture.sdc``
-once per corner with ``SIGNOFF_ROLE`` set to slow, typical or fast and
-``CAPTURE_LATENCY`` naming the latency file.
+the top delivers (specification, Test-mode clocks). That latency differs by
+corner, so the hand-off carries the engine's shift and capture constraints
+once per corner, and an SoC that times the engine on its own reads the file of
+the corner it times.
 
 Views
 =====
@@ -358,16 +358,29 @@ that names each file, its corner or mode, its checksum and the commit.
    * - SPEF
      - one extraction of each routed level; the kit has one set of RC rules,
        so it serves all three corners
-   * - SDC of ``func``, ``shift`` and ``capture``
-     - the top's constraints read on the routed top and written back by the
-       timer with the reference registers resolved, so that they read
-       without the sign-off's helper. They time every port the same on the
-       hand-off's netlist as on the layout.
+   * - SDC of ``func``, ``shift`` and ``capture``, each level
+     - each level's constraints read on its routed layout and written back by
+       the timer, with the reference registers resolved and the engine's lane
+       clock latency filled in, so that they read without the sign-off's
+       helper or any environment variable. The top's files and the engine's
+       ``func`` file serve all three corners. The engine's ``shift`` and
+       ``capture`` files come once per corner
+       (``ldpc_engine_capture_slow.sdc`` and so on). The engine's files also
+       carry the lane FIFO crossing bounds and the lane ports' DDR exceptions.
 
 Our own check compares each view with its layout before the manifest is
 written: pin names, directions and bus widths of the LEF, every Liberty and
 both netlists against the DEF, the LEF pins' layers and sides, every master of
 the netlist in each corner's libraries, and the engines merged in the GDS.
+
+Each handed-off SDC is read again on the hand-off's netlist, SPEF and views.
+The worst and total negative slack at each of its corners, and the setup and
+hold slack of every port and every timing endpoint, must equal those of the
+project's constraints on the routed layout. Note that an exception which
+removes only a check that another one dominates changes no slack, so this
+comparison does not see it dropped. A copy of the engine's functional file
+without one of the lane ports' same-edge false paths times the same and
+passes.
 
 The ``fakeregfile_128x64``, ``fakeram7_64x256`` and ``fakeram7_256x32``
 macros have no layout, so the GDS leaves them as black boxes to be filled

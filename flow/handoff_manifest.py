@@ -22,6 +22,13 @@ def expected_files(top, engine):
     for mode, description in MODES.items():
         files.append((f"sdc/{top}_{mode}.sdc", f"constraints of {top}, reference pins of the routed netlist",
                       description))
+    files.append((f"sdc/{engine}_func.sdc", f"constraints of {engine}, reference pins of the routed netlist",
+                  MODES["func"]))
+    for mode in ("shift", "capture"):
+        for corner in CORNERS:
+            files.append((f"sdc/{engine}_{mode}_{corner}.sdc",
+                          f"constraints of {engine}, reference pins of the routed netlist",
+                          f"{MODES[mode]}, {corner}"))
     return files
 
 

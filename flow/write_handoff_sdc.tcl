@@ -1,6 +1,6 @@
 # CORNERS
-# The hand-off's three corners, each with the libraries that its Liberty view was written from.
-set corners {slow typical fast}
+# The corners that the SDC serves, each with the libraries that its Liberty view was written from.
+set corners $::env(CORNERS)
 define_corners {*}$corners
 foreach corner $corners {
     foreach lib $::env(LIBS_$corner) {
@@ -69,4 +69,11 @@ foreach port [lsort -dictionary [lmap port [get_ports *] { get_full_name $port }
     if {[[$block findBTerm $port] getSigType] in {POWER GROUND}} continue
     set object [get_ports $port]
     puts "timing port $port max [figure [get_property $object slack_max]] min [figure [get_property $object slack_min]]"
+}
+
+# Every endpoint inside the level as well, so that an exception on an inner path is compared too.
+foreach entry [lsort -index 0 [lmap pin [sta::endpoints] { list [get_full_name $pin] $pin }]] {
+    lassign $entry name pin
+    if {[string first / $name] < 0} continue
+    puts "timing endpoint $name max [figure [get_property $pin slack_max]] min [figure [get_property $pin slack_min]]"
 }
