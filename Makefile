@@ -848,6 +848,12 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS) $(GATE_DUTY)/workload.log
 	$(call expect_failure,view_narrow_bus,m_axis_tkeep: bits .[0-9]+:0. in final.def,$(VIEW_CHECK_TOP) --lef $(TOP_FINAL_VIEWS)/ldpc_top.lef --liberty $(TOP_FINAL_VIEWS)/ldpc_top_slow.lib $(OWN_BAD)/views/ldpc_top_typical.lib $(TOP_FINAL_VIEWS)/ldpc_top_fast.lib)
 	$(call expect_failure,view_no_slvt,no Liberty ldpc_engine: slow: [A-Za-z0-9]+_ASAP7_75t_SL ,python3 flow/check_views.py masters --level ldpc_engine --netlist $(ENGINE)/final.v --corner slow $(SS_LIBS) $(MACRO_LIBS))
 	$(call expect_failure,view_unmerged_gds,ldpc_engine: no layout merged,$(or $(PYTHON_EXE),python3) flow/check_views.py gds --level ldpc_top --gds $(OWN_BAD)/views/ldpc_top.gds --def $(TOP)/final.def --netlist $(TOP)/final.v --block ldpc_engine)
+	@mkdir -p $(OWN_BAD)/handoff_sdc
+	awk '{ block = block $$0 "\n" } !/\\$$/ { if (block !~ /^set_max_delay[^\n]*\n *-from \[get_clocks \{lane_clk\}\]/) printf "%s", block; block = "" }' \
+	$(HANDOFF)/sdc/ldpc_engine_func.sdc > $(OWN_BAD)/handoff_sdc/no_lane_bound.sdc
+	sed 's/-late 103\.5000 /-late 113.5000 /' $(HANDOFF)/sdc/ldpc_engine_capture_fast.sdc > $(OWN_BAD)/handoff_sdc/late_lane_clock.sdc
+	$(call expect_failure,handoff_sdc_no_lane_bound,handoff sdc ldpc_engine_func: .* times differently,$(OWN_MAKE) check-handoff-sdc SDC_NAME=ldpc_engine_func SDC_LEVEL=ldpc_engine SDC_FILE=$(OWN_BAD)/handoff_sdc/no_lane_bound.sdc SDC_FOLDER=$(OWN_BAD)/handoff_sdc/no_lane_bound)
+	$(call expect_failure,handoff_sdc_late_lane_clock,handoff sdc ldpc_engine_capture_fast: .* times differently,$(OWN_MAKE) check-handoff-sdc SDC_NAME=ldpc_engine_capture_fast SDC_LEVEL=ldpc_engine SDC_FILE=$(OWN_BAD)/handoff_sdc/late_lane_clock.sdc SDC_FOLDER=$(OWN_BAD)/handoff_sdc/late_lane_clock)
 	$(call expect_failure,sync_meta_read,FAIL unexpected reader D of u_lane.u_fifo.u_hold_sync.meta,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/meta_read/ldpc_engine.v)
 	$(call expect_failure,sync_second_stage_tied,has its SE tied to 1.b0,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/second_stage_tied/ldpc_engine.v)
 	$(call expect_failure,word_reader_tied,FAIL word reader D of u_loader.queue.0..0.* has its SE tied,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/word_reader_tied/ldpc_engine.v)

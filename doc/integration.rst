@@ -376,7 +376,10 @@ the netlist in each corner's libraries, and the engines merged in the GDS.
 Each handed-off SDC is read again on the hand-off's netlist, SPEF and views.
 The worst and total negative slack at each of its corners, and the setup and
 hold slack of every port and every timing endpoint, must equal those of the
-project's constraints on the routed layout. Note that an exception which
+project's constraints on the routed layout. ``make own-checks-bad-inputs``
+gives this check two engine files that it must reject: the functional file
+without the bound on the lane-to-core synchronizers, and the fast capture file
+with the lane clock's late latency 10 ps longer. Note that an exception which
 removes only a check that another one dominates changes no slack, so this
 comparison does not see it dropped. A copy of the engine's functional file
 without one of the lane ports' same-edge false paths times the same and
