@@ -369,8 +369,13 @@ meaning bit 0.
 - A marker that finds both posterior banks busy starts a dropped codeword,
   which is reported. Its LLRs are ignored.
 - Within a PPDU, consecutive markers on one lane are at least 2,500 ns apart.
-  The engines keep up at this rate, and overrun only follows a source that
-  breaks it.
+- At that rate no codeword is lost while TREADY stays low for at most 6 us
+  and no marker comes more than 6 us after the marker of a later codeword of
+  the PPDU, so one lane may lag the others by up to 6 us. A stall and a lag
+  add. Stalls with less than 1 us of TREADY high between them count as one
+  stall, from the first fall of TREADY to the last rise. Beyond these limits
+  a marker can find both banks busy, and its codeword is dropped, sent as
+  filler and counted in CW_DROPPED.
 - The lane clock runs continuously while the lane reset is high.
 
 The lane reset's synchronizer releases the capture flops on the second rising

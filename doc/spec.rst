@@ -574,7 +574,45 @@ lane limit while the output is held back can fill it.
 
 With the lane limit of one 1944-bit codeword every 2,500 ns, a codeword loads
 in about 1,013 ns and decodes and outputs in at most 2,500 cycles, so two banks
-are enough and overrun only follows a broken source.
+are enough while the top takes each record as it comes. When TREADY is low,
+or the drain waits for a lane that lags, the records back up, and an engine
+holds at most four codewords that the drain has not released:
+
+- one in each of its two reorder slots (Collect),
+- one in the bank being output, whose record of 16 to 26 beats does not fit
+  in the 4 skid entries and the output unit's 8-entry beat FIFO, so the bank
+  stays taken,
+- one in the other bank.
+
+The fifth marker finds both banks busy and drops its codeword. At the lane
+limit it comes 4 x 2,500 = 10,000 ns after the marker of the oldest codeword
+in the slots. The drain releases that slot at most about 3,750 ns after the
+marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (ns)
+   * - loading
+     - 1,013
+   * - decoding and output (the specification's limit)
+     - 2,500
+   * - collect, alternating with the other engine on the reorder macro
+     - 30
+   * - drain of the round's four codewords of up to 1,620 bits, at 32 bits a
+       cycle after the gearbox
+     - 203
+   * - total
+     - 3,746
+
+Once the slot is free, the banked codeword's last beats leave and its bank is
+released in under 100 cycles. That leaves 10,000 - 3,746 - 100, about
+6,150 ns, in which the drain may stand still, and the interface allows 6 us of
+TREADY low and 6 us of lag of a marker behind that of a later codeword. Both
+hold the drain, so they add. After a stall the drain passes the backlog (at
+most 16 records of up to 1,620 bits) in under 1,000 cycles, so stalls with at
+least 1 us of TREADY high between them count separately.
 
 Output unit
 -----------
