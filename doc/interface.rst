@@ -487,8 +487,14 @@ One PPDU gives one packet. The stream carries the PSDU, octet 0 first.
   through the descrambler as zeros, so its octets are not zero.
 - ``m_axis_tuser[1]`` is set only on a TLAST beat, when the packet was ended
   by an abort, a lane reset or an ARM while it was open.
-- A packet opens with its first octet and is open until its TLAST beat. A
-  lane reset or an ARM while a packet is open sends the octets that have
+- A packet is open from the cycle in which its first octet reaches the axis
+  (the top's output unit) until the cycle in which its last octet does. Both
+  can lie well before the beats that hold them appear at the port. An ARM
+  whose BVALID rises before the packet's first beat appears can therefore
+  still find the packet open, and its first octets then leave as a closing
+  prefix after that BVALID. A lane reset or an ARM while the TLAST beat waits
+  on TREADY leaves the packet whole.
+- A lane reset or an ARM while a packet is open sends the octets that have
   reached the axis, a prefix of the PSDU, and closes the packet on the beat
   that holds the last of them or on a beat of its own. An abort closes it on
   its second beat, so an aborted packet holds exactly PSDU octets 0 to 15
