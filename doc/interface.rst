@@ -496,10 +496,12 @@ One PPDU gives one packet. The stream carries the PSDU, octet 0 first.
   on TREADY leaves the packet whole.
 - A lane reset or an ARM while a packet is open sends the octets that have
   reached the axis, a prefix of the PSDU, and closes the packet on the beat
-  that holds the last of them or on a beat of its own. An abort closes it on
-  its second beat, so an aborted packet holds exactly PSDU octets 0 to 15
-  (the whole PSDU when PSDU_LEN is 14 or 15). An abort, a lane reset or an
+  that holds the last of them or on a beat of its own. A lane reset or an
   ARM before the first octet sends no beat.
+- An aborted packet holds exactly PSDU octets 0 to 11. The abort needs a
+  PSDU_LEN of at least 14, so the packet is never the whole PSDU. It closes
+  on its second beat (octets 8 to 11, ``tkeep`` 0x0F), always with
+  ``tuser[1]``.
 - If the PPDU's codewords end before PSDU_LEN octets, the packet closes with
   TLAST and ``tuser[1]``.
 - TVALID stays high until the beat is accepted, except in a core reset.

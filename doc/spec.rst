@@ -746,6 +746,15 @@ octets, the parser takes the Duration (MPDU octets 2 and 3, little endian)
 and Address 1 (MPDU octets 4 to 9), which are PSDU octets 6 to 13. A shorter
 first MPDU would leave part of Address 1 outside it.
 
+The parser decides the abort on PSDU word 2 (octets 8 to 11). The descrambler
+forms PSDU word j from the upper half of data word j and the lower half of
+data word j+1, because the SERVICE field takes the first 16 data bits, so
+when it puts out word 2 it already holds data word 3, whose upper half is
+PSDU octets 12 and 13. It passes those two octets and their flags to the
+parser with word 2. Every abort condition is therefore known once the
+codeword holding PSDU octet 13 has come out, and no later codeword, on any
+lane, delays the abort.
+
 Abort and sleep
 ---------------
 
@@ -761,8 +770,8 @@ The top aborts when all of these hold:
 
 On the abort ``rx_abort`` rises and stays high until the next ARM or a core
 reset. ``ctl_abort`` pulses to the engines, and the packet on the stream is
-closed with TLAST and the error flag on its second beat, so the packet holds
-exactly PSDU octets 0 to 15 (the whole PSDU when PSDU_LEN is 14 or 15). ``sleep_req`` rises with ``rx_abort``
+closed with TLAST and the error flag after PSDU octets 0 to 11 (interface,
+AXI4-Stream). ``sleep_req`` rises with ``rx_abort``
 and falls at the NAV end, which is the arm time plus PPDU_TIME plus the
 Duration, in microseconds. It stays low when Duration bit 15 is set or when the
 NAV end has already passed. It also falls at the next ARM or a core reset.
