@@ -478,12 +478,17 @@ AXI4-Stream
 One PPDU gives one packet. The stream carries the PSDU, octet 0 first.
 
 - ``m_axis_tdata[8i+7:8i]`` holds octet i of the beat.
-- ``m_axis_tkeep`` is all ones except on the last beat, which is packed from
-  octet 0 up. Octets whose ``tkeep`` bit is 0 carry no meaning.
+- An octet is carried when at least one of its bits came from a codeword,
+  decoded or replaced by filler, and it is kept when it is carried and lies
+  within PSDU_LEN.
+- ``m_axis_tkeep`` marks the kept octets. It is all ones except on the last
+  beat, which is packed from octet 0 up. Octets whose ``tkeep`` bit is 0
+  carry no meaning.
 - ``m_axis_tlast`` is on the beat holding octet PSDU_LEN-1, or on the closing
   beat of an error end. A closing beat may carry no octet (``tkeep`` 0).
 - ``m_axis_tuser[0]`` is set on a beat when any of its octets with ``tkeep``
-  set holds filler or a bit of a codeword that did not converge. Filler passes
+  set holds filler or a bit of a codeword that did not converge. The bits of
+  a kept octet that no codeword carried count as filler. Filler passes
   through the descrambler as zeros, so its octets are not zero.
 - ``m_axis_tuser[1]`` is set only on a TLAST beat, when the packet was ended
   by an abort, a lane reset or an ARM while it was open.
@@ -502,8 +507,9 @@ One PPDU gives one packet. The stream carries the PSDU, octet 0 first.
   PSDU_LEN of at least 14, so the packet is never the whole PSDU. It closes
   on its second beat (octets 8 to 11, ``tkeep`` 0x0F), always with
   ``tuser[1]``.
-- If the PPDU's codewords end before PSDU_LEN octets, the packet closes with
-  TLAST and ``tuser[1]``.
+- If the PPDU's codewords end before PSDU_LEN octets, the packet holds every
+  carried octet, the last of them possibly carried only in part, and closes
+  with TLAST and ``tuser[1]``.
 - TVALID stays high until the beat is accepted, except in a core reset.
 
 AXI4-Lite
@@ -758,6 +764,9 @@ sent, with the register preset to 0xFF and the result complemented.
 - A delimiter that fails its CRC or signature writes one CRC-error record with
   the length as read. The parser then tries each following 4-octet boundary,
   and failed tries are not recorded.
+- The parser reads a delimiter only from a 4-octet word whose octets are all
+  kept. A last word of one to three octets, whether it ends at PSDU_LEN or
+  where the data field ends, is not parsed.
 - Past 256 records REC_OVERFLOW is set, REC_COUNT counts on and nothing more
   is written.
 - An MPDU starts with Frame Control (octets 0 and 1), Duration (octets 2 and

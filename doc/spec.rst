@@ -695,7 +695,10 @@ bits, flagged as filler. The octet alignment and the descrambler stay in step,
 and the drain never waits for bits that will not come. The filler enters the
 descrambler as zeros, so its octets on the stream are not zero and carry no
 meaning. Bits of a codeword that did not converge are passed on and flagged in
-the same way.
+the same way. After the last codeword the drain sends a closing beat of 16
+bits, and the gearbox fills its final word with zeros. No codeword carries
+those bits, so they are marked as filler, and an octet made only of them is
+not kept (interface, AXI4-Stream).
 
 Descrambler
 -----------
