@@ -74,8 +74,8 @@ Top ports
      - out
      - 2
      - ``core_clk``
-     - [0] the beat holds filler or bits of a codeword that did not
-       converge, [1] the packet was ended by an error (TLAST beat only)
+     - [0] a kept octet of the beat may be wrong, [1] the packet was ended
+       by an error (TLAST beat only)
    * - ``m_axis_tlast``
      - out
      - 1
@@ -490,6 +490,10 @@ One PPDU gives one packet. The stream carries the PSDU, octet 0 first.
   set holds filler or a bit of a codeword that did not converge. The bits of
   a kept octet that no codeword carried count as filler. Filler passes
   through the descrambler as zeros, so its octets are not zero.
+- When SERVICE octet 0 holds filler or a bit of a codeword that did not
+  converge, every beat of the packet has ``tuser[0]`` set, because the
+  descrambler's state comes from that octet and every PSDU octet may then be
+  wrong.
 - ``m_axis_tuser[1]`` is set only on a TLAST beat, when the packet was ended
   by an abort, a lane reset or an ARM while it was open.
 - A packet is open from the cycle in which its first octet reaches the axis

@@ -705,9 +705,11 @@ Descrambler
 
 The descrambler is the 802.11 scrambler x^7 + x^4 + 1 (IEEE Std 802.11-2020,
 Section 17.3.5.5, PHY DATA scrambler and descrambler). Its state is taken from
-the first seven data bits, the scrambled zeros of the SERVICE field. The 16
-SERVICE bits are removed, then PSDU_LEN octets go on, bit 0 of each octet
-first, and the bits after them are discarded.
+the first seven data bits, the scrambled zeros of the SERVICE field. When
+SERVICE octet 0 is flagged, that state may be wrong, and the descrambler
+flags every PSDU octet. The 16 SERVICE bits are removed, then PSDU_LEN
+octets go on, bit 0 of each octet first, and the bits after them are
+discarded.
 
 Delimiter parser
 ----------------

@@ -266,9 +266,9 @@ The model chooses these details, which the specification leaves open:
 - The filler for a dropped or truncated codeword is zero bits at the
   descrambler input, so its octets carry the descrambler sequence, with
   TUSER[0] set.
-- TUSER[0] is set on every beat with at least one octet that holds a bit of a
-  failed codeword or of filler. A failed codeword 0 also spoils the
-  descrambler state, but only the beats that hold its own bits are flagged.
+- TUSER[0] is set on every beat with at least one kept octet that holds a
+  bit of a failed codeword or of filler, and on every beat when SERVICE
+  octet 0 holds one, because the descrambler state then may be wrong.
 - CRC_ERR counts only the failures that write a record, never the search
   positions.
 - A marker record is written at the position 65,535 units past the last
