@@ -134,8 +134,11 @@ synchronizer inside each level, so the SoC needs no synchronizer of its own.
    * - ``rst_laneK_n``
      - the demapper's lane K
      - lane K's capture and FIFO write side reset, and the read side is
-       emptied. During an armed PPDU the stream closes with TLAST and the
-       error flag. Between PPDUs it has no other effect.
+       emptied. During an armed PPDU it ends the PPDU, and an open packet
+       closes with TLAST and the error flag and sets ERROR_END. Every lane
+       reset must be high from the ARM until the PPDU ends, on every lane,
+       because one that is low, even from before the ARM, ends the PPDU.
+       Between PPDUs it has no other effect.
 
 No port accepts a transfer while the logic behind it is in reset. At power-up
 we suggest this order:

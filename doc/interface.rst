@@ -816,10 +816,11 @@ Requests that meet
      - SLVERR. STATUS returns 0x20 (CORE_RESET), the others read 0, and the
        CTRL write has no effect.
    * - ARM while a PPDU is open
-     - The open packet closes with TLAST and ``tuser[1]`` after a prefix of
-       the PSDU, and ERROR_END is set. Beats from the engines in the cycle of
-       ``ctl_arm`` and the next are discarded, and the skid buffers and slots
-       are cleared. The new PPDU starts with codeword 0 on engine 0.
+     - When a packet is open, it closes with TLAST and ``tuser[1]`` after a
+       prefix of the PSDU, and ERROR_END is set. Beats from the engines in
+       the cycle of ``ctl_arm`` and the next are discarded, and the skid
+       buffers and slots are cleared. The new PPDU starts with codeword 0 on
+       engine 0.
    * - ARM in the cycle an abort is decided
      - The ARM is taken and the abort is not. ``rx_abort`` and ``sleep_req``
        stay low and the old packet closes as for an ARM while open.
@@ -899,9 +900,13 @@ Resets during a transfer
        goes on with the configuration copied at ARM.
    * - ``rst_laneK_n`` while lane K carries a codeword
      - The codeword is abandoned without a record. While a PPDU runs, the
-       open packet closes with TLAST and ``tuser[1]`` after a prefix of the
-       PSDU, ERROR_END is set and records are discarded until the next ARM.
-       Between PPDUs there is no other effect.
+       PPDU ends and records are discarded until the next ARM, and, when a
+       packet was open, it closes with TLAST and ``tuser[1]`` after a prefix
+       of the PSDU and ERROR_END is set. Between PPDUs there is no other
+       effect. Every lane reset must be high from the ARM until the PPDU
+       ends, on every lane, including lanes that the PPDU does not use. A
+       lane reset that is low at the ARM ends the PPDU at once, and no
+       packet is sent.
 
 After a reset ends, the first access behaves as follows.
 

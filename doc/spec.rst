@@ -878,8 +878,9 @@ whose group has a reset value too, so that registers behind a gate are reset.
        synchronized into ``core_clk``, where it empties the read side and
        abandons a partly received codeword without a report.
      - A lane reset while a PPDU runs ends that PPDU. An open packet closes
-       with TLAST and the error flag after a prefix of the PSDU, STATUS.ERROR_END
-       is set, and records from the engines are discarded until the next ARM.
+       with TLAST and the error flag after a prefix of the PSDU, and then
+       STATUS.ERROR_END is set. Records from the engines are discarded until
+       the next ARM.
        Between PPDUs a lane reset has no other effect.
 
 Each reset alone, in mid-traffic, and an access in the first cycle after it
