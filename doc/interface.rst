@@ -783,11 +783,12 @@ of at least 10 octets, so that Address 1 lies inside the first MPDU. Its
 Address 1 must be neither STA_ADDR nor a group address, and codeword 0 and
 every codeword holding PSDU octets 0 to 13 must have converged, with none
 dropped or truncated. A PSDU that does not
-start with a good delimiter is never aborted. ``sleep_req`` rises with
-``rx_abort`` unless Duration bit 15 is set or the NAV end (arm time plus
-PPDU_TIME plus Duration, in microseconds of 1,000 ``core_clk`` cycles) has
-already passed, and it falls at the NAV end, at the next ARM or at a core
-reset.
+start with a good delimiter is never aborted. The NAV end lies PPDU_TIME
+plus Duration microseconds, of 1,000 ``core_clk`` cycles, after the
+``core_clk`` edge at which BVALID of the ARM write rises. ``sleep_req`` rises
+with ``rx_abort`` unless Duration bit 15 is set or the NAV end has already
+passed. It falls on the third ``core_clk`` edge after the NAV end, at the
+next ARM or at a core reset.
 
 Requests that meet
 ==================

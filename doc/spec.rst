@@ -777,8 +777,9 @@ On the abort ``rx_abort`` rises and stays high until the next ARM or a core
 reset. ``ctl_abort`` pulses to the engines, and the packet on the stream is
 closed with TLAST and the error flag after PSDU octets 0 to 11 (interface,
 AXI4-Stream). ``sleep_req`` rises with ``rx_abort``
-and falls at the NAV end, which is the arm time plus PPDU_TIME plus the
-Duration, in microseconds. It stays low when Duration bit 15 is set or when the
+and falls on the third ``core_clk`` edge after the NAV end, which lies
+PPDU_TIME plus Duration microseconds after the ``core_clk`` edge at which
+BVALID of the ARM write rises. It stays low when Duration bit 15 is set or when the
 NAV end has already passed. It also falls at the next ARM or a core reset.
 
 ``core_clk`` keeps running at the pin during sleep, because the NAV count runs
