@@ -715,8 +715,9 @@ Record format
      - the delimiter failed its CRC-8 or signature
 
 A record of length 0 is an offset marker, with EOF and CRC error 0. It is
-written at the position 65,535 four-octet units after the last record, and
-left out when that position writes a record of its own. Consecutive records
+written at the position 65,535 four-octet units after the last record, or
+after the PSDU start before the first record, and left out when that
+position writes a record of its own. Consecutive records
 are therefore at most 65,535 units apart, and software can unwrap the
 offsets. Markers count in REC_COUNT like other records. A record at or above
 REC_COUNT reads 0.

@@ -733,8 +733,9 @@ it from consecutive records.
   boundary. Search positions that fail are not recorded. CRC_ERR counts the
   failures that write a record and never a search position.
 - offset marker records: when 65,535 four-octet units have passed since the
-  last record, the parser writes a marker record (length 0, the current
-  offset) at the next position. The marker is left out when that position
+  last record, or since the PSDU start before the first record, the parser
+  writes a marker record (length 0, the current offset) at the next
+  position. The marker is left out when that position
   writes a record of its own. Consecutive records are therefore at most
   65,535 units apart, which keeps the unwrapping unambiguous across a long
   search or a long MPDU.
