@@ -193,7 +193,9 @@ slack of the four lanes against that window (clock and lane report).
 The first marker of a PPDU must reach the lane pins in the ``core_clk`` cycle
 after the one in which BVALID of the ARM write rises, or later. Markers of the
 previous PPDU must reach the pins at least 10 ns before that cycle. Within a
-PPDU consecutive markers on one lane are at least 2,500 ns apart.
+PPDU consecutive markers on one lane are at least 2,500 ns apart, and the
+lag between lanes and the MAC's stalls of TREADY must stay within the limits
+of the interface description (Lane protocol), or codewords are dropped.
 
 Pins
 ====
