@@ -74,8 +74,8 @@ Top ports
      - out
      - 2
      - ``core_clk``
-     - [0] the beat holds filler or bits of a codeword that did not
-       converge, [1] the packet was ended by an error (TLAST beat only)
+     - [0] a kept octet of the beat may be wrong, [1] the packet was ended
+       by an error (TLAST beat only)
    * - ``m_axis_tlast``
      - out
      - 1
@@ -369,8 +369,13 @@ meaning bit 0.
 - A marker that finds both posterior banks busy starts a dropped codeword,
   which is reported. Its LLRs are ignored.
 - Within a PPDU, consecutive markers on one lane are at least 2,500 ns apart.
-  The engines keep up at this rate, and overrun only follows a source that
-  breaks it.
+- At that rate no codeword is lost while TREADY stays low for at most 6 us
+  and no marker comes more than 6 us after the marker of a later codeword of
+  the PPDU, so one lane may lag the others by up to 6 us. A stall and a lag
+  add. Stalls with less than 1 us of TREADY high between them count as one
+  stall, from the first fall of TREADY to the last rise. Beyond these limits
+  a marker can find both banks busy, and its codeword is dropped, sent as
+  filler and counted in CW_DROPPED.
 - The lane clock runs continuously while the lane reset is high.
 
 The lane reset's synchronizer releases the capture flops on the second rising
@@ -473,24 +478,42 @@ AXI4-Stream
 One PPDU gives one packet. The stream carries the PSDU, octet 0 first.
 
 - ``m_axis_tdata[8i+7:8i]`` holds octet i of the beat.
-- ``m_axis_tkeep`` is all ones except on the last beat, which is packed from
-  octet 0 up. Octets whose ``tkeep`` bit is 0 carry no meaning.
+- An octet is carried when at least one of its bits came from a codeword,
+  decoded or replaced by filler, and it is kept when it is carried and lies
+  within PSDU_LEN.
+- ``m_axis_tkeep`` marks the kept octets. It is all ones except on the last
+  beat, which is packed from octet 0 up. Octets whose ``tkeep`` bit is 0
+  carry no meaning.
 - ``m_axis_tlast`` is on the beat holding octet PSDU_LEN-1, or on the closing
   beat of an error end. A closing beat may carry no octet (``tkeep`` 0).
 - ``m_axis_tuser[0]`` is set on a beat when any of its octets with ``tkeep``
-  set holds filler or a bit of a codeword that did not converge. Filler passes
+  set holds filler or a bit of a codeword that did not converge. The bits of
+  a kept octet that no codeword carried count as filler. Filler passes
   through the descrambler as zeros, so its octets are not zero.
+- When SERVICE octet 0 holds filler or a bit of a codeword that did not
+  converge, every beat of the packet has ``tuser[0]`` set, because the
+  descrambler's state comes from that octet and every PSDU octet may then be
+  wrong.
 - ``m_axis_tuser[1]`` is set only on a TLAST beat, when the packet was ended
   by an abort, a lane reset or an ARM while it was open.
-- A packet opens with its first octet and is open until its TLAST beat. A
-  lane reset or an ARM while a packet is open sends the octets that have
+- A packet is open from the cycle in which its first octet reaches the axis
+  (the top's output unit) until the cycle in which its last octet does. Both
+  can lie well before the beats that hold them appear at the port. An ARM
+  whose BVALID rises before the packet's first beat appears can therefore
+  still find the packet open, and its first octets then leave as a closing
+  prefix after that BVALID. A lane reset or an ARM while the TLAST beat waits
+  on TREADY leaves the packet whole.
+- A lane reset or an ARM while a packet is open sends the octets that have
   reached the axis, a prefix of the PSDU, and closes the packet on the beat
-  that holds the last of them or on a beat of its own. An abort closes it on
-  its second beat, so an aborted packet holds exactly PSDU octets 0 to 15
-  (the whole PSDU when PSDU_LEN is 14 or 15). An abort, a lane reset or an
+  that holds the last of them or on a beat of its own. A lane reset or an
   ARM before the first octet sends no beat.
-- If the PPDU's codewords end before PSDU_LEN octets, the packet closes with
-  TLAST and ``tuser[1]``.
+- An aborted packet holds exactly PSDU octets 0 to 11. The abort needs a
+  PSDU_LEN of at least 14, so the packet is never the whole PSDU. It closes
+  on its second beat (octets 8 to 11, ``tkeep`` 0x0F), always with
+  ``tuser[1]``.
+- If the PPDU's codewords end before PSDU_LEN octets, the packet holds every
+  carried octet, the last of them possibly carried only in part, and closes
+  with TLAST and ``tuser[1]``.
 - TVALID stays high until the beat is accepted, except in a core reset.
 
 AXI4-Lite
@@ -695,8 +718,9 @@ Record format
      - the delimiter failed its CRC-8 or signature
 
 A record of length 0 is an offset marker, with EOF and CRC error 0. It is
-written at the position 65,535 four-octet units after the last record, and
-left out when that position writes a record of its own. Consecutive records
+written at the position 65,535 four-octet units after the last record, or
+after the PSDU start before the first record, and left out when that
+position writes a record of its own. Consecutive records
 are therefore at most 65,535 units apart, and software can unwrap the
 offsets. Markers count in REC_COUNT like other records. A record at or above
 REC_COUNT reads 0.
@@ -748,6 +772,9 @@ sent, with the register preset to 0xFF and the result complemented.
 - A delimiter that fails its CRC or signature writes one CRC-error record with
   the length as read. The parser then tries each following 4-octet boundary,
   and failed tries are not recorded.
+- The parser reads a delimiter only from a 4-octet word whose octets are all
+  kept. A last word of one to three octets, whether it ends at PSDU_LEN or
+  where the data field ends, is not parsed.
 - Past 256 records REC_OVERFLOW is set, REC_COUNT counts on and nothing more
   is written.
 - An MPDU starts with Frame Control (octets 0 and 1), Duration (octets 2 and
@@ -760,11 +787,12 @@ of at least 10 octets, so that Address 1 lies inside the first MPDU. Its
 Address 1 must be neither STA_ADDR nor a group address, and codeword 0 and
 every codeword holding PSDU octets 0 to 13 must have converged, with none
 dropped or truncated. A PSDU that does not
-start with a good delimiter is never aborted. ``sleep_req`` rises with
-``rx_abort`` unless Duration bit 15 is set or the NAV end (arm time plus
-PPDU_TIME plus Duration, in microseconds of 1,000 ``core_clk`` cycles) has
-already passed, and it falls at the NAV end, at the next ARM or at a core
-reset.
+start with a good delimiter is never aborted. The NAV end lies PPDU_TIME
+plus Duration microseconds, of 1,000 ``core_clk`` cycles, after the
+``core_clk`` edge at which BVALID of the ARM write rises. ``sleep_req`` rises
+with ``rx_abort`` unless Duration bit 15 is set or the NAV end has already
+passed. It falls on the third ``core_clk`` edge after the NAV end, at the
+next ARM or at a core reset.
 
 Requests that meet
 ==================
@@ -793,10 +821,11 @@ Requests that meet
      - SLVERR. STATUS returns 0x20 (CORE_RESET), the others read 0, and the
        CTRL write has no effect.
    * - ARM while a PPDU is open
-     - The open packet closes with TLAST and ``tuser[1]`` after a prefix of
-       the PSDU, and ERROR_END is set. Beats from the engines in the cycle of
-       ``ctl_arm`` and the next are discarded, and the skid buffers and slots
-       are cleared. The new PPDU starts with codeword 0 on engine 0.
+     - When a packet is open, it closes with TLAST and ``tuser[1]`` after a
+       prefix of the PSDU, and ERROR_END is set. Beats from the engines in
+       the cycle of ``ctl_arm`` and the next are discarded, and the skid
+       buffers and slots are cleared. The new PPDU starts with codeword 0 on
+       engine 0.
    * - ARM in the cycle an abort is decided
      - The ARM is taken and the abort is not. ``rx_abort`` and ``sleep_req``
        stay low and the old packet closes as for an ARM while open.
@@ -878,9 +907,13 @@ Resets during a transfer
        goes on with the configuration copied at ARM.
    * - ``rst_laneK_n`` while lane K carries a codeword
      - The codeword is abandoned without a record. While a PPDU runs, the
-       open packet closes with TLAST and ``tuser[1]`` after a prefix of the
-       PSDU, ERROR_END is set and records are discarded until the next ARM.
-       Between PPDUs there is no other effect.
+       PPDU ends and records are discarded until the next ARM, and, when a
+       packet was open, it closes with TLAST and ``tuser[1]`` after a prefix
+       of the PSDU and ERROR_END is set. Between PPDUs there is no other
+       effect. Every lane reset must be high from the ARM until the PPDU
+       ends, on every lane, including lanes that the PPDU does not use. A
+       lane reset that is low at the ARM ends the PPDU at once, and no
+       packet is sent.
 
 After a reset ends, the first access behaves as follows.
 

@@ -574,7 +574,45 @@ lane limit while the output is held back can fill it.
 
 With the lane limit of one 1944-bit codeword every 2,500 ns, a codeword loads
 in about 1,013 ns and decodes and outputs in at most 2,500 cycles, so two banks
-are enough and overrun only follows a broken source.
+are enough while the top takes each record as it comes. When TREADY is low,
+or the drain waits for a lane that lags, the records back up, and an engine
+holds at most four codewords that the drain has not released:
+
+- one in each of its two reorder slots (Collect),
+- one in the bank being output, whose record of 16 to 26 beats does not fit
+  in the 4 skid entries and the output unit's 8-entry beat FIFO, so the bank
+  stays taken,
+- one in the other bank.
+
+The fifth marker finds both banks busy and drops its codeword. At the lane
+limit it comes 4 x 2,500 = 10,000 ns after the marker of the oldest codeword
+in the slots. The drain releases that slot at most about 3,750 ns after the
+marker:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - time (ns)
+   * - loading
+     - 1,013
+   * - decoding and output (the specification's limit)
+     - 2,500
+   * - collect, alternating with the other engine on the reorder macro
+     - 30
+   * - drain of the round's four codewords of up to 1,620 bits, at 32 bits a
+       cycle after the gearbox
+     - 203
+   * - total
+     - 3,746
+
+Once the slot is free, the banked codeword's last beats leave and its bank is
+released in under 100 cycles. That leaves 10,000 - 3,746 - 100, about
+6,150 ns, in which the drain may stand still, and the interface allows 6 us of
+TREADY low and 6 us of lag of a marker behind that of a later codeword. Both
+hold the drain, so they add. After a stall the drain passes the backlog (at
+most 16 records of up to 1,620 bits) in under 1,000 cycles, so stalls with at
+least 1 us of TREADY high between them count separately.
 
 Output unit
 -----------
@@ -657,16 +695,21 @@ bits, flagged as filler. The octet alignment and the descrambler stay in step,
 and the drain never waits for bits that will not come. The filler enters the
 descrambler as zeros, so its octets on the stream are not zero and carry no
 meaning. Bits of a codeword that did not converge are passed on and flagged in
-the same way.
+the same way. After the last codeword the drain sends a closing beat of 16
+bits, and the gearbox fills its final word with zeros. No codeword carries
+those bits, so they are marked as filler, and an octet made only of them is
+not kept (interface, AXI4-Stream).
 
 Descrambler
 -----------
 
 The descrambler is the 802.11 scrambler x^7 + x^4 + 1 (IEEE Std 802.11-2020,
 Section 17.3.5.5, PHY DATA scrambler and descrambler). Its state is taken from
-the first seven data bits, the scrambled zeros of the SERVICE field. The 16
-SERVICE bits are removed, then PSDU_LEN octets go on, bit 0 of each octet
-first, and the bits after them are discarded.
+the first seven data bits, the scrambled zeros of the SERVICE field. When
+SERVICE octet 0 is flagged, that state may be wrong, and the descrambler
+flags every PSDU octet. The 16 SERVICE bits are removed, then PSDU_LEN
+octets go on, bit 0 of each octet first, and the bits after them are
+discarded.
 
 Delimiter parser
 ----------------
@@ -690,8 +733,9 @@ it from consecutive records.
   boundary. Search positions that fail are not recorded. CRC_ERR counts the
   failures that write a record and never a search position.
 - offset marker records: when 65,535 four-octet units have passed since the
-  last record, the parser writes a marker record (length 0, the current
-  offset) at the next position. The marker is left out when that position
+  last record, or since the PSDU start before the first record, the parser
+  writes a marker record (length 0, the current offset) at the next
+  position. The marker is left out when that position
   writes a record of its own. Consecutive records are therefore at most
   65,535 units apart, which keeps the unwrapping unambiguous across a long
   search or a long MPDU.
@@ -708,6 +752,15 @@ octets, the parser takes the Duration (MPDU octets 2 and 3, little endian)
 and Address 1 (MPDU octets 4 to 9), which are PSDU octets 6 to 13. A shorter
 first MPDU would leave part of Address 1 outside it.
 
+The parser decides the abort on PSDU word 2 (octets 8 to 11). The descrambler
+forms PSDU word j from the upper half of data word j and the lower half of
+data word j+1, because the SERVICE field takes the first 16 data bits, so
+when it puts out word 2 it already holds data word 3, whose upper half is
+PSDU octets 12 and 13. It passes those two octets and their flags to the
+parser with word 2. Every abort condition is therefore known once the
+codeword holding PSDU octet 13 has come out, and no later codeword, on any
+lane, delays the abort.
+
 Abort and sleep
 ---------------
 
@@ -723,10 +776,11 @@ The top aborts when all of these hold:
 
 On the abort ``rx_abort`` rises and stays high until the next ARM or a core
 reset. ``ctl_abort`` pulses to the engines, and the packet on the stream is
-closed with TLAST and the error flag on its second beat, so the packet holds
-exactly PSDU octets 0 to 15 (the whole PSDU when PSDU_LEN is 14 or 15). ``sleep_req`` rises with ``rx_abort``
-and falls at the NAV end, which is the arm time plus PPDU_TIME plus the
-Duration, in microseconds. It stays low when Duration bit 15 is set or when the
+closed with TLAST and the error flag after PSDU octets 0 to 11 (interface,
+AXI4-Stream). ``sleep_req`` rises with ``rx_abort``
+and falls on the third ``core_clk`` edge after the NAV end, which lies
+PPDU_TIME plus Duration microseconds after the ``core_clk`` edge at which
+BVALID of the ARM write rises. It stays low when Duration bit 15 is set or when the
 NAV end has already passed. It also falls at the next ARM or a core reset.
 
 ``core_clk`` keeps running at the pin during sleep, because the NAV count runs
@@ -834,8 +888,9 @@ a gate are reset.
        codeword without a report. A marker that reaches the loader in that
        cycle is dropped with it.
      - A lane reset while a PPDU runs ends that PPDU. An open packet closes
-       with TLAST and the error flag after a prefix of the PSDU, STATUS.ERROR_END
-       is set, and records from the engines are discarded until the next ARM.
+       with TLAST and the error flag after a prefix of the PSDU, and then
+       STATUS.ERROR_END is set. Records from the engines are discarded until
+       the next ARM.
        Between PPDUs a lane reset has no other effect.
 
 Each reset alone, in mid-traffic, and an access in the first cycle after it

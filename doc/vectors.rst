@@ -271,6 +271,9 @@ The model chooses these details, which the specification leaves open:
   descrambler input.
 - When the data field ends on a beat boundary before PSDU_LEN octets, the
   packet closes on a beat of its own without octets. No set has this case.
+- TUSER[0] is set on every beat with at least one kept octet that holds a
+  bit of a failed codeword or of filler, and on every beat when SERVICE
+  octet 0 holds one, because the descrambler state then may be wrong.
 - CRC_ERR counts only the failures that write a record, never the search
   positions.
 - A marker record is written at the position 65,535 units past the last
