@@ -1120,9 +1120,9 @@ gate, so a record read after TLAST or during sleep is answered.
 
 Register-level gates hold the skid entries (16 gates of 71 bits), the collect
 counters (42), the drain's read, raw and output stages (64, 73 and 73), the
-gearbox word (37), the descrambler's plain and output words (37 and 55), the
-parser's check, word, address, record window and answer registers (38, 42, 32,
-64 and 32), the axis held word (36) and queue entries (75 each), the
+gearbox word (41), the descrambler's plain and output words (41 and 61), the
+parser's check, word, record window and answer registers (60, 42, 64 and 32),
+the axis held word (36) and queue entries (75 each), the
 sequencer's configuration copy (123) and divider (36), and STA_ADDR_LO on
 ``cfg_clk`` (32).
 

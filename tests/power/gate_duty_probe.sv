@@ -31,7 +31,6 @@ module gate_duty_probe;
   gate_edge_counter #(.NAME("top descrambler output")) u_gate12 (.clk(ldpc_top_tb.dut.u_descrambler.u_output_gate.gated_clk));
   gate_edge_counter #(.NAME("top parser check")) u_gate13 (.clk(ldpc_top_tb.dut.u_parser.u_check_gate.gated_clk));
   gate_edge_counter #(.NAME("top parser word")) u_gate14 (.clk(ldpc_top_tb.dut.u_parser.u_word_gate.gated_clk));
-  gate_edge_counter #(.NAME("top parser address")) u_gate15 (.clk(ldpc_top_tb.dut.u_parser.u_address_gate.gated_clk));
   gate_edge_counter #(.NAME("top parser record window")) u_gate16 (.clk(ldpc_top_tb.dut.u_parser.u_window_gate.gated_clk));
   gate_edge_counter #(.NAME("top parser answer")) u_gate17 (.clk(ldpc_top_tb.dut.u_parser.u_answer_gate.gated_clk));
   gate_edge_counter #(.NAME("top axis held word")) u_gate18 (.clk(ldpc_top_tb.dut.u_axis.u_held_gate.gated_clk));
