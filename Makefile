@@ -329,7 +329,7 @@ SIGNOFF_STEPS := "$(MAKE) gds-engine engine-views gds-top" \
 	"$(IN_ECO_TREE) own-checks" \
 	"$(IN_ECO_TREE) own-checks-bad-inputs" \
 	"$(IN_ECO_TREE) gate-duty ENGINE_SIGNOFF_RUN=$(CURDIR)/$(BUILD)/signoff/ldpc_engine" \
-	"$(IN_ECO_TREE) sleep-power GATED_NAME=1.2"
+	"$(IN_ECO_TREE) sleep-power GATED_NAME=main"
 .PHONY: signoff release
 signoff:
 	@mkdir -p $(BUILD)/signoff && echo "make signoff at commit $$(git rev-parse --short HEAD)$$(git status --porcelain --untracked-files=no | grep -q . && echo ', with changes')" > $(SIGNOFF_SUMMARY)
@@ -735,13 +735,13 @@ clock-lane-report: check-clocks-engine check-clocks-top
 # that counts, and neither make signoff nor make ci runs this target (runs/top_mutants.rst). Each
 # mutant is written into a copy of the RTL and proved against the RTL at the engine, or at the top
 # with the engines cut at their pins (12, 25); or the state that reads its change is shown
-# unreachable in the engine (21); or its module is proved by induction beside its mutant copy
-# (20). The target fails unless each listed mutant ends PROOF EQUIVALENT and each of the four live
-# mutants, one for each way of proving, is found. The slowest proof, 21, took 59 minutes on an
+# unreachable in the engine (20); or its module is proved by induction beside its mutant copy
+# (19). The target fails unless each listed mutant ends PROOF EQUIVALENT and each of the four live
+# mutants, one for each way of proving, is found. The slowest proof, 20, took 59 minutes on an
 # idle machine, most of it in an abstraction to a fixed depth, so each proof has two hours: a
 # proof that reaches that depth within its limit repeats exactly (runs/top_mutants.rst).
 MUTANT_PROOFS := $(BUILD)/mutant_proofs
-PROVED_MUTANTS := 12 20 21 25
+PROVED_MUTANTS := 12 19 20 25
 MUTANT_PROOF_FILES := tests/formal/mutant_proof.py tests/formal/boxes.v tests/formal/gates.v \
 	tests/formal/record_queue_pair.sv
 .PHONY: mutant-proofs mutant-proofs-survivors mutant-proofs-bad-inputs

@@ -51,7 +51,7 @@ MUTANTS = {
         old="  assign pop        = head_pop && (count != 3'd0);",
         new="  assign pop        = head_pop && 1'b1;",
         about="guard of the edge queue's pop stuck at 1"),
-    "20": dict(
+    "19": dict(
         level="module", top="ldpc_record_queue", pair="record_queue_pair.sv",
         file="rtl/engine/ldpc_record_queue.sv",
         old=("      if (reset) begin\n        kind[i]  <= RECORD_DECODED;\n        bank[i]  <= 1'b0;\n"
@@ -65,7 +65,7 @@ MUTANTS = {
              "      end else if (append && tail == POINTER_WIDTH'(i)) begin\n"
              "        count[i] <= COUNT_WIDTH'(1);\n"),
         about="record queue's counts left out of the core reset"),
-    "21": dict(
+    "20": dict(
         level="engine", file="rtl/engine/ldpc_bank_manager.sv",
         # older_full is read only in start_bank, and only when both banks are FULL (state 2).
         unread=[("u_bank_manager.state[0]", None, 0b010010)],
