@@ -308,9 +308,8 @@ include handoff.mk
 include tools/equivalence.mk
 
 # SIGN-OFF
-# Release 1.2 is the scan capture ECO on the layouts of release 1.1. Both levels are built from
-# the RTL to GDS as for 1.1, make eco-layouts makes the ECO's layouts in a copy of this checkout,
-# and every later step runs in that copy on the ECO's layouts: each level's sign-off run with its
+# Both levels are built from the RTL to GDS, make eco-layouts makes the scan capture ECO's
+# layouts in a copy of this checkout, and every later step runs in that copy on the ECO's layouts: each level's sign-off run with its
 # configuration in eco/, the hand-off, the routed netlists' equivalence, the own checks, the clock
 # gates' duty and the sleep-interval power against release 1.0, whose layouts are built from its
 # commit in a worktree. Every step runs, its verdict lines go to a summary with the time it took,
@@ -346,7 +345,7 @@ release: signoff
 # SCAN CAPTURE ECO
 # The ECO runs in a copy of this checkout, with uncommitted changes, whose build starts from this
 # checkout's layouts of both levels. Sources are dated back so that the copy's make takes those
-# layouts as built. A patch in eco/ (none in release 1.2) is applied to the copy and redoes the
+# layouts as built. A patch in eco/ (none at present) is applied to the copy and redoes the
 # stages whose inputs it changes. The ECO then delays the scan clock at the top's lane clock
 # muxes on the routed top (make capture-eco), and the copy's make finishes, writes the GDS and
 # hands off the result as it would the flow's own layouts.
@@ -362,8 +361,8 @@ eco-layouts: $(ENGINE)/final.gds $(ENGINE_ROUTED_VIEWS) $(TOP)/final.gds
 	for patch in $(wildcard eco/*.patch); do git -C $(ECO_TREE) apply --verbose $(CURDIR)/$$patch || exit 1; done
 	$(IN_ECO_TREE) capture-eco
 
-# Only in the copy: the released top is kept under build/released as the ECO's start, and the
-# ECO's layout replaces the top's final files.
+# Only in the copy: the routed top before the ECO is kept under build/released as the ECO's start,
+# and the ECO's layout replaces the top's final files.
 RELEASED := $(BUILD)/released
 CAPTURE_ECO := $(BUILD)/capture_eco
 CAPTURE_DELAYS = $(TOP_MEASURE) SDC=constraints/ldpc_top_capture.sdc OWN_FOLDER=$(CAPTURE_ECO)

@@ -5,8 +5,8 @@ design = "designs/ldpc_engine.json"
 # delivers later than at the core clock pin.
 related_clocks = [["scan_clk", "scan_lane_clk"]]
 
-# The ECO's layout in the copy that make eco-layouts builds, unchanged from release 1.1 unless a
-# chain link needs hold buffers, and the source latency of the lane clock pin that the top
+# The ECO's layout in the copy that make eco-layouts builds, unchanged from the flow's routed engine
+# unless a chain link needs hold buffers, and the source latency of the lane clock pin that the top
 # delivers in test mode.
 [vars]
 layout = "build/eco/tree/build/ldpc_engine"

@@ -10,7 +10,7 @@ design = "design.json"
 # says it multiplies; those were not measured.
 patience = 10
 
-# The released top, and the ECO's layout of it with the scan clock delayed at the lane clock muxes,
+# The routed top before the ECO, and the ECO's layout of it with the scan clock delayed at the lane clock muxes,
 # in the copy that make eco-layouts builds.
 [vars]
 layout = "build/eco/tree/build/ldpc_top"
