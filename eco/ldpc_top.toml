@@ -10,8 +10,8 @@ design = "design.json"
 # says it multiplies; those were not measured.
 patience = 10
 
-# The routed top before the ECO, and the ECO's layout of it with the scan clock delayed at the lane clock muxes,
-# in the copy that make eco-layouts builds.
+# The routed top before the ECO, and the ECO's layout of it with the scan clock delayed at the lane
+# clock muxes, in the copy that make eco-layouts builds.
 [vars]
 layout = "build/eco/tree/build/ldpc_top"
 released = "build/eco/tree/build/released/ldpc_top"
