@@ -61,7 +61,8 @@ foreach instance $::env(BLOCK_INSTANCES) {
     puts [format "capture sinks %s %s: %d core from %.1f to %.1f ps, %d lane from %.1f to %.1f ps, lane mean %+.1f ps from core mean" \
         $instance $corner [llength $core] $core_first $core_last [llength $lane] $lane_first $lane_last \
         [expr {[mean $lane] - [mean $core]}]]
-    lappend delays $instance [expr {($core_first + $core_last - $lane_first - $lane_last) / 2.0}]
+    lappend delays $instance [list [expr {($core_first + $core_last - $lane_first - $lane_last) / 2.0}] \
+        [expr {(($core_last - $core_first) - ($lane_last - $lane_first)) / 2.0}]]
     check ${instance}_lane_after_first_core $corner [expr {$lane_first - $core_first}] >= 0.0
     check ${instance}_lane_before_last_core $corner [expr {$core_last - $lane_last}] >= 0.0
 }
@@ -77,10 +78,11 @@ if {[info exists ::env(LATENCY_OUT)]} {
     close $out
 }
 
-# The delay that would centre each engine's lane registers in the spread of its core registers.
+# The delay that would centre each engine's lane registers in the spread of its core registers,
+# and how far either way from that centre they may lie.
 if {[info exists ::env(DELAYS_OUT)]} {
     set out [open $::env(DELAYS_OUT) w]
-    foreach {instance delay} $delays { puts $out [format "%s %.1f" $instance $delay] }
+    foreach {instance delay} $delays { puts $out [format "%s %.1f %.1f" $instance {*}$delay] }
     close $out
 }
 

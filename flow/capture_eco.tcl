@@ -7,17 +7,22 @@ proc centre_of {inst} {
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
-proc worst_gap {gaps} { tcl::mathfunc::max {*}[lmap gap $gaps { expr {abs($gap)} }] }
+# A miss counts against the room that the core registers' spread leaves at its corner, which is
+# narrower at FF than at SS.
+proc worst_share {gaps rooms} {
+    tcl::mathfunc::max {*}[lmap gap $gaps room $rooms { expr {abs($gap) / max($room, 1.0)} }]
+}
 
 # DELAYS
-# Each lane's scan_clk branch takes the delay that centres engine K's lane registers in the
-# spread of its core registers, measured flat on the released layouts at SS and FF.
+# Each lane's scan_clk branch takes the delay that best centres engine K's lane registers in the
+# spread of its core registers, measured flat on the released layouts at SS and FF, with the
+# room that the spread leaves on either side.
 proc read_delays {path} {
     set delays {}
     set f [open $path]
     foreach line [split [string trim [read $f]] \n] {
-        if {![regexp {^u_engine([0-9]+) ([-0-9.]+)$} $line -> lane delay]} { error "capture eco: unparsed line in $path: $line" }
-        dict set delays $lane $delay
+        if {![regexp {^u_engine([0-9]+) ([-0-9.]+) ([-0-9.]+)$} $line -> lane delay room]} { error "capture eco: unparsed line in $path: $line" }
+        dict set delays $lane [list $delay $room]
     }
     close $f
     if {[dict size $delays] != 4} { error "capture eco: $path gives [dict size $delays] lanes" }
@@ -69,11 +74,16 @@ foreach inst [$block getInsts] {
 
 # DELAY CHAINS
 # Buffers go in one at a time between the scan_clk branch and the mux, in the mux's fence, for
-# as long as the last one's delay, taken again, would lower the larger of the SS and FF misses.
+# as long as one more buffer of the chain's mean delay would lower the larger of the SS and FF
+# misses, each counted against its room. The buffers sit on alternate sides of the mux and their
+# delays alternate by about 5 ps, so the last one alone predicts the next badly.
 proc lane_gaps {lane} {
-    lmap corner {ss ff} target [list [dict get $::delays_ss $lane] [dict get $::delays_ff $lane]] {
+    lmap corner {ss ff} target [list [lindex [dict get $::delays_ss $lane] 0] [lindex [dict get $::delays_ff $lane] 0]] {
         expr {$target - ([lane_arrival $lane $corner] - $::start($lane,$corner))}
     }
+}
+proc lane_rooms {lane} {
+    list [lindex [dict get $::delays_ss $lane] 1] [lindex [dict get $::delays_ff $lane] 1]
 }
 global_route -start_incremental
 set changed_nets {}
@@ -83,12 +93,17 @@ foreach lane {0 1 2 3} {
     set mux [$block findInst $mux_name]
     set group [$mux getGroup]
     unset_dont_touch [get_cells $mux_name]
+    set branch_net [[$mux findITerm A2] getNet]
+    unset_dont_touch [get_nets [$branch_net getName]]
     lassign [centre_of $mux] mux_x mux_y
-    lappend changed_nets [[$mux findITerm A2] getNet]
+    lappend changed_nets $branch_net
     set chain {}
     set gaps [lane_gaps $lane]
     set steps {}
-    while {![llength $steps] || [worst_gap [lmap gap $gaps step $steps { expr {$gap - $step} }]] < [worst_gap $gaps]} {
+    set rooms [lane_rooms $lane]
+    set first_gaps $gaps
+    set mean_steps {}
+    while {![llength $steps] || [worst_share [lmap gap $gaps step $mean_steps { expr {$gap - $step} }] $rooms] < [worst_share $gaps $rooms]} {
         if {[llength $chain] >= 40} { error "capture eco: lane $lane chain needs over 40 buffers" }
         set load [expr {[llength $chain] ? "[lindex $chain end]/A" : "$mux_name/A2"}]
         set index [llength $chain]
@@ -102,6 +117,7 @@ foreach lane {0 1 2 3} {
         set after [lane_gaps $lane]
         set steps [lmap gap $gaps now $after { expr {$gap - $now} }]
         set gaps $after
+        set mean_steps [lmap first $first_gaps now $gaps { expr {($first - $now) / [llength $chain]} }]
         puts [format "capture eco: lane %d, %d buffers, %s ps short of the centre at SS/FF, %s ps a buffer" $lane \
             [llength $chain] [join [lmap gap $gaps {format %.1f $gap}] /] [join [lmap step $steps {format %.1f $step}] /]]
         if {[tcl::mathfunc::min {*}$steps] <= 0} { error "capture eco: a lane $lane chain buffer adds no delay" }
@@ -110,6 +126,7 @@ foreach lane {0 1 2 3} {
         [join [lmap gap $gaps {format %.1f $gap}] /]]
     lappend added {*}$chain
     set_dont_touch [get_cells $mux_name]
+    set_dont_touch [get_nets [$branch_net getName]]
 }
 set_dont_touch [get_cells $added]
 
