@@ -968,9 +968,9 @@ and feeds the top's own registers and the four engines' ``core_clk`` pins. The
 line from ``lane_clkK`` to engine K's ``lane_clk`` pin, in place of the lane
 buffer that the data bits pass. The engine has no scan clock pin, no
 ``test_mode`` pin and no mux, so its clock pins carry the mode's clock and its
-timing view has the same clock pins in every mode. From release 1.2 the
-``scan_clk`` input of each lane mux comes through a delay chain beside the mux
-(Test-mode clocks).
+timing view has the same clock pins in every mode. The ``scan_clk`` input of
+each lane mux comes through a branch of its own and a delay chain beside the
+mux (Test-mode clocks).
 
 Port reference
 --------------
@@ -1497,16 +1497,22 @@ Test-mode clocks
 
 In both test modes an engine's two clock pins carry ``scan_clk``, from
 different branches of the top: ``core_clk`` through the ``core_clk`` mux and
-the trunk, ``lane_clk`` through the lane's mux at the south edge. Up to release
-1.1 the lane registers took the edge 142 to 327 ps before the engine's core
-registers at SS and 92 to 183 ps before at FF, the lane nearest the
-``scan_clk`` pin (lane 3) the earliest. From release 1.2 each lane mux takes
-``scan_clk`` through a chain of LVT clock buffers (``BUFx4``) placed beside it,
-of 5, 7, 9 and 11 buffers for lanes 0 to 3, so that engine K's lane registers
-take the edge within the spread of its core registers at SS and FF. The chains
-were added by an ECO on the routed 1.1 top, which placed and routed nothing
-else. Nothing on the functional path changes, because the muxes select the
-lane clocks in ``func``.
+the trunk, ``lane_clk`` through the lane's mux at the south edge. The lane
+muxes take ``scan_clk`` through four ``BUFx12f`` buffers of their own, placed
+at placement and kept out of repair: one above the channel between engines 2
+and 3, one in the lane strip below it, which feeds the muxes of engines 2 and
+3, and one in the strip under each channel further west. Left to the slew
+repair of a long data net, this branch came out as a chain of up to 15 small
+buffers, whose delay moved by about 250 ps between layouts.
+
+Through the branch alone the lane registers take the edge 150 to 200 ps
+before the core registers at FF and 300 to 375 ps before at SS. An ECO on the
+routed top (``flow/capture_eco.tcl``) then puts a chain of LVT clock buffers
+(``BUFx4``) beside each lane mux, which places and routes nothing else. Each
+chain is as long as leaves engine K's lane registers furthest inside the
+spread of its core registers at SS and FF, each corner's miss counted against
+the room that the spread leaves there. Nothing on the functional path changes,
+because the muxes select the lane clocks in ``func``.
 
 The engine's test-mode constraints name the ``lane_clk`` pin as a clock of its
 own (``scan_lane_clk``) with the edges of ``scan_clk`` and a source latency for
@@ -1521,11 +1527,11 @@ late arrival of the other.
    * - corner
      - lane pin after core pin (ps)
    * - SS
-     - 44.9 to 176.5
+     - 26.6 to 171.7
    * - TT
-     - 37.7 to 131.1
+     - 39.3 to 139.0
    * - FF
-     - 28.8 to 103.5
+     - 41.7 to 116.8
 
 The values are generated into ``constraints/ldpc_engine_capture_latency.tcl``
 and checked against a new measurement by ``make check-capture-clocks``, which

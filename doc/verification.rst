@@ -645,9 +645,11 @@ engine run, and every run passed.
   final one.
 
 The top survivors below survived every top run in the last mutant group.
-The draw of release 1.1, which 1.2 keeps, has the whole-level survivors 4, 9,
-11, 12, 20, 21 and 25 and the control survivors 90 and 91. Each entry gives
-both numbers where the change repeats one of 1.0.
+The draw of the RTL after release 1.2, with the data-path and reset repairs,
+has the whole-level survivors 4, 9, 11, 12, 19, 20 and 25 and the control
+survivors 90 and 91, the same mutations as 4, 9, 11, 12, 20, 21 and 25 of
+release 1.1, which 1.2 kept. Each entry gives the numbers of 1.0 and 1.1 where
+the change repeats one of them.
 
 For each of them the sign-off command's verdict is survivor, with its proof
 undecided: its first analysis stopped at its limit of 53 s of processor time
@@ -662,9 +664,9 @@ not run. ``make mutant-proofs`` runs those of the four survivors proved and
 checks that the proofs find four live mutants. The proofs show that four of
 the seven change no output from any input sequence. 12 and 25 are proved by a
 sequential miter: neither changes an output, a memory pin or a cut register's
-input. 21 is proved by showing that the engine as written never reaches the
+input. 20 is proved by showing that the engine as written never reaches the
 one state that reads the changed flag (both banks FULL), so the mutant's copy
-never departs from it. 20 is proved by induction on the record queue and its
+never departs from it. 19 is proved by induction on the record queue and its
 mutant copy side by side, with free inputs and invariants that tie the counts
 inside the queue's window. On 4, 9 and 11 the miter was still undecided after
 45 minutes each, with no difference within 38 to 192 cycles; on 4 and 9 the
@@ -700,11 +702,11 @@ that shows any of them was found.
   bits, and no code has one (324 to 1,620 bits, 4 to 56 bits over).
 - Bit 19 of PAD_COUNT (16 of 1.0, not drawn in 1.1). PAD_COUNT restarts at ARM, and 2^19
   padding delimiters take 2^21 octets, one more than the largest PSDU_LEN.
-- The record queue's counts left out of the core reset (20 of 1.0 and 1.1). The
+- The record queue's counts left out of the core reset (20 of 1.0 and 1.1, 19 now). The
   head, tail and fill of the queue are still reset, and a count is written
   when its entry is appended, before it is read. The pair proof shows it
   (runs record "Top mutant survivors and the proofs' time").
-- The older-bank flag cleared in every cycle (21 of 1.0; 21 of 1.1 inverts the
+- The older-bank flag cleared in every cycle (21 of 1.0; 21 of 1.1 and 20 now invert the
   reset term of the flag's clear, which clears it in every cycle as well) is read only
   when both banks wait for the decoder, which two banks never reach. The
   unread-state proof shows that the engine never reaches that state.
