@@ -736,9 +736,9 @@ clock-lane-report: check-clocks-engine check-clocks-top
 # with the engines cut at their pins (12, 25); or the state that reads its change is shown
 # unreachable in the engine (20); or its module is proved by induction beside its mutant copy
 # (19). The target fails unless each listed mutant ends PROOF EQUIVALENT and each of the four live
-# mutants, one for each way of proving, is found. The slowest proof, 20, took 59 minutes on an
-# idle machine, most of it in an abstraction to a fixed depth, so each proof has two hours: a
-# proof that reaches that depth within its limit repeats exactly (runs/top_mutants.rst).
+# mutants, one for each way of proving, is found. Each proof has two hours. On the repaired RTL
+# the target fails: the proof of 25 was undecided after them, and that of 20 took all of them
+# beside a sign-off run, most of it in an abstraction to a fixed depth (runs/top_mutants.rst).
 MUTANT_PROOFS := $(BUILD)/mutant_proofs
 PROVED_MUTANTS := 12 19 20 25
 MUTANT_PROOF_FILES := tests/formal/mutant_proof.py tests/formal/boxes.v tests/formal/gates.v \
@@ -855,7 +855,8 @@ own-checks-bad-inputs: $(ENGINE_NETLIST) $(OWN_CELLS) $(GATE_DUTY)/workload.log
 	@mkdir -p $(OWN_BAD)/handoff_sdc
 	awk '{ block = block $$0 "\n" } !/\\$$/ { if (block !~ /^set_max_delay[^\n]*\n *-from \[get_clocks \{lane_clk\}\]/) printf "%s", block; block = "" }' \
 	$(HANDOFF)/sdc/ldpc_engine_func.sdc > $(OWN_BAD)/handoff_sdc/no_lane_bound.sdc
-	sed 's/-late 103\.5000 /-late 113.5000 /' $(HANDOFF)/sdc/ldpc_engine_capture_fast.sdc > $(OWN_BAD)/handoff_sdc/late_lane_clock.sdc
+	awk '/^set_clock_latency -source -late [0-9.]+ \[get_clocks \{scan_lane_clk\}\]/ { $$4 = sprintf("%.4f", $$4 + 10); changed = 1 } { print } END { exit !changed }' \
+	$(HANDOFF)/sdc/ldpc_engine_capture_fast.sdc > $(OWN_BAD)/handoff_sdc/late_lane_clock.sdc
 	$(call expect_failure,handoff_sdc_no_lane_bound,handoff sdc ldpc_engine_func: .* times differently,$(OWN_MAKE) check-handoff-sdc SDC_NAME=ldpc_engine_func SDC_LEVEL=ldpc_engine SDC_FILE=$(OWN_BAD)/handoff_sdc/no_lane_bound.sdc SDC_FOLDER=$(OWN_BAD)/handoff_sdc/no_lane_bound)
 	$(call expect_failure,handoff_sdc_late_lane_clock,handoff sdc ldpc_engine_capture_fast: .* times differently,$(OWN_MAKE) check-handoff-sdc SDC_NAME=ldpc_engine_capture_fast SDC_LEVEL=ldpc_engine SDC_FILE=$(OWN_BAD)/handoff_sdc/late_lane_clock.sdc SDC_FOLDER=$(OWN_BAD)/handoff_sdc/late_lane_clock)
 	$(call expect_failure,sync_meta_read,FAIL unexpected reader D of u_lane.u_fifo.u_hold_sync.meta,$(OWN_MAKE) check-sync-stages-engine ENGINE_NETLIST=$(OWN_BAD)/meta_read/ldpc_engine.v)

@@ -13,7 +13,7 @@ GATED_LAYOUTS ?= $(BUILD)
 BASELINE_NAME ?= 1.0
 GATED_NAME ?= 1.1
 
-SLEEP_BENCH = tb/engine/ldpc_lane_driver.sv $(wildcard tb/top/*.sv)
+SLEEP_BENCH = tb/engine/ldpc_lane_driver.sv tb/top/*.sv
 SLEEP_LIBS = $(TT_LIBS) $(subst _SS_,_TT_,$(REPAIR_LIBS)) $(MACRO_LIBS)
 SLEEP_MACROS = $(basename $(notdir $(MACRO_LIBS)))
 SLEEP_LIMITS := signoff/ldpc_top.limits.toml signoff/ldpc_engine.limits.toml
@@ -39,17 +39,20 @@ $(RELEASE_LAYOUT_FILES) &:
 # Gate-level run of the abort test with the nets dumped, the activity of the window for every cell
 # pin, and power at the typical corner on the flat top with each engine's SPEF under its instance.
 # The folder of the layouts is kept in layouts.txt, so that pointing the set elsewhere reruns it.
-# sleep_set,NAME,LAYOUTS
+# Each set runs the bench and vectors of the checkout that built it, from that checkout's folder,
+# because the bench checks the behaviour of its own RTL (an aborted packet of 1.0 holds octets 0
+# to 15, and one of main octets 0 to 11).
+# sleep_set,NAME,LAYOUTS,CHECKOUT
 define sleep_set
 $(SLEEP_POWER)/$(1)/layouts.txt: sleep-power-settings
 	@mkdir -p $$(@D)
 	@echo "$(abspath $(2))" | cmp -s - $$@ || echo "$(abspath $(2))" > $$@
 
 $(SLEEP_POWER)/$(1)/sleep.vcd: $(SLEEP_POWER)/$(1)/layouts.txt $(2)/ldpc_top/final.v $(2)/ldpc_engine/final.v \
-	$(SLEEP_CELLS) $(TOP_MODELS) tests/power/sleep_probe.sv $(SLEEP_BENCH)
-	$(GATE_SIMULATE) +test=abort +dump_file=$$@ tests/power/sleep_probe.sv $(SLEEP_BENCH) $(SLEEP_CELLS) $(TOP_MODELS) \
-	$(2)/ldpc_top/final.v $(2)/ldpc_engine/final.v --top ldpc_top_tb --top sleep_probe \
-	> $(SLEEP_POWER)/$(1)/simulation.log 2>&1 || (rm -f $$@; tail -20 $(SLEEP_POWER)/$(1)/simulation.log; exit 1)
+	$(SLEEP_CELLS) $(TOP_MODELS) tests/power/sleep_probe.sv $(wildcard $(addprefix $(3)/,$(SLEEP_BENCH)))
+	cd $(3) && $(GATE_SIMULATE) +test=abort +dump_file=$(abspath $(SLEEP_POWER)/$(1)/sleep.vcd) $(abspath tests/power/sleep_probe.sv) \
+	$(SLEEP_BENCH) $(abspath $(SLEEP_CELLS) $(TOP_MODELS) $(2)/ldpc_top/final.v $(2)/ldpc_engine/final.v) --top ldpc_top_tb --top sleep_probe \
+	> $(abspath $(SLEEP_POWER)/$(1))/simulation.log 2>&1 || (rm -f $$@; tail -20 $(SLEEP_POWER)/$(1)/simulation.log; exit 1)
 
 $(SLEEP_POWER)/$(1)/activity.saif $(SLEEP_POWER)/$(1)/window.json &: $(SLEEP_POWER)/$(1)/sleep.vcd flow/sleep_power.py
 	python3 flow/sleep_power.py activity --vcd $$< --log $(SLEEP_POWER)/$(1)/simulation.log \
@@ -66,8 +69,10 @@ $(SLEEP_POWER)/$(1)/instances.rpt: $(SLEEP_POWER)/$(1)/activity.saif flow/sleep_
 	|| (rm -f $$@; tail -20 $(SLEEP_POWER)/$(1)/power.log; exit 1)
 endef
 
-$(eval $(call sleep_set,baseline,$(BASELINE_LAYOUTS)))
-$(eval $(call sleep_set,gated,$(GATED_LAYOUTS)))
+BASELINE_CHECKOUT ?= $(RELEASE_TREE)
+GATED_CHECKOUT ?= .
+$(eval $(call sleep_set,baseline,$(BASELINE_LAYOUTS),$(BASELINE_CHECKOUT)))
+$(eval $(call sleep_set,gated,$(GATED_LAYOUTS),$(GATED_CHECKOUT)))
 
 # REPORT
 # Both sets side by side, with and without the sign-off's fixed macro power. The report fails on
