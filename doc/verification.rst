@@ -661,8 +661,12 @@ top's figure stays 23 of 30. Behind the reasons below stands an analysis of
 the project's own: proofs with the time they need
 (``tests/formal/mutant_proof.py``), which ``make signoff`` and ``make ci`` do
 not run. ``make mutant-proofs`` runs those of the four survivors proved and
-checks that the proofs find four live mutants. The proofs show that four of
-the seven change no output from any input sequence. 12 and 25 are proved by a
+checks that the proofs find four live mutants. On the RTL of 1.1 and 1.2 the
+proofs showed that four of the seven change no output from any input
+sequence. On the repaired RTL they show it for three (12, 19 and 20), and the
+proof of 25 was undecided after its 7,200 s, with no difference in 17 frames,
+where it had taken 33 s before (runs record "Top mutant survivors and the
+proofs' time"). 12 and 25 are proved by a
 sequential miter: neither changes an output, a memory pin or a cut register's
 input. 20 is proved by showing that the engine as written never reaches the
 one state that reads the changed flag (both banks FULL), so the mutant's copy
@@ -743,10 +747,12 @@ that shows any of them was found.
   register thousands of times, but no record ever differed. The positions
   follow from the schedule and not from the LLRs, so no codeword set can
   reach this mutant.
-- The stream gate's enable stuck at 1 (top mutant 25 of 1.1). The gate then
+- The stream gate's enable stuck at 1 (top mutant 25 of 1.1 and now). The gate then
   passes every edge, as no gate did in 1.0. Every register behind it loads
   under its own conditions, and those that load in every cycle (the queue's
   fill and ``run``) take the value they hold while the gate is closed, so
   the ports see no change. The sign-off command's proof stopped at its limit
   on the whole top. The own proof at the top, with the engines cut at their
-  pins, shows in 12 s that the mutant changes no output.
+  pins, showed in 12 s on the RTL of 1.1 that the mutant changes no output.
+  On the repaired RTL it was undecided after 7,200 s, so the reason given
+  here is not proved for the RTL as it stands.
