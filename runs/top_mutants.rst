@@ -342,3 +342,31 @@ the first proof's abstraction took, and within 73 s of the ABC limit that the 3,
 it. So the target now gives each survivor's proof 7,200 s (the budget only, not the method), so
 that the abstraction of 21 reaches its fixed depth and the proof repeats exactly; this budget has
 not yet been run.
+
+The draw of the repaired RTL
+----------------------------
+
+The RTL after release 1.2 changes the top's data path and reset flags and the engine's loader
+(``repairs.rst``). Its top run (``make signoff`` at 33487c8) caught 23 of the 30 whole-level
+mutants and 18 of the 20 control mutants, with the same seven mutations surviving, now numbered
+4, 9, 11, 12, 19 (the record queue's counts, 20 before) and 20 (the older-bank flag, 21 before),
+and 25. ``make mutant-proofs`` ran once on this RTL in the working checkout, beside the sign-off
+runs, with the proofs renamed to the new numbers:
+
+::
+
+    12: PROOF EQUIVALENT (203 s, by signal correspondence)
+    19: PROOF EQUIVALENT (1 s, by induction on the pair)
+    20: PROOF EQUIVALENT (7217 s, the state that reads the change is unreachable)
+    25: PROOF UNDECIDED (7200 s, no difference in 17 frames)
+    FAIL mutant 25 is not proved
+    rejected mutant_proof_engine: PROOF DIFFERS (frame 8, bmc, 226 s)
+    rejected mutant_proof_top: PROOF DIFFERS (frame 3, bmc, 20 s)
+    rejected mutant_proof_pair: PROOF DIFFERS (the claim alone fails within 8 frames, 3 s)
+    rejected mutant_proof_unread: PROOF UNDECIDED (84 s, the design as written reaches the state that reads the change, in frame 10)
+    every live mutant found
+
+The target therefore fails. The proof of 25 at the top took 33 s on the 1.1 RTL; on this RTL
+the miter keeps 5,574 registers after correspondence and reached 17 frames in its two hours.
+The cause was not looked into. The proof of 20 ended 17 s past its limit with a verdict, so it
+is at its budget on this machine beside other runs.
