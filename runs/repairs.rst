@@ -159,8 +159,18 @@ passed. The two failures were stale inputs, not faults of the layouts:
   run checks the new aborted packet, which 1.0 does not give. Each layout set now runs the bench
   and vectors of the checkout that built it.
 
-Both mended targets were started again in the clone's ECO copy with the mended make files; their
-results are not part of this record, because the session ended before they were read.
+Both mended targets were run again in the clone's ECO copy with the mended make files (the
+committed ones of 19b6bb2). ``make own-checks-bad-inputs`` rejected ``handoff_sdc_late_lane_clock``
+("times differently, 14 lines differ, FAIL") and ``handoff_sdc_no_lane_bound``. ``make
+sleep-power GATED_NAME=main`` passed, the 1.0 netlist on its own bench:
+
+::
+
+    part                           1.0 adder   1.0 (est.)  main adder  main (est.) main/1.0
+    whole top with its engines         82.00      391.656       82.00       95.222    0.243
+
+(13.222 mW for main and 309.656 mW for 1.0 without the fixed macro adders). A whole ``make
+signoff`` at the final commit was not run.
 
 Main figures of the sign-off runs (the same in the runs with ``--record`` on the working
 checkout's identical layouts, which wrote ``runs/signoff.csv``):
