@@ -181,8 +181,9 @@ Second review
        meaning, or no answer.
      - medium
      - While the core domain is in reset, STATUS.CORE_RESET is set and
-       accesses that need the core answer SLVERR. One pending at the reset
-       completes with SLVERR.
+       accesses that need the core answer SLVERR. A record read completes
+       with SLVERR when the configuration side sees the reset before its
+       record arrives, and otherwise with OKAY and the record.
      - top ``resets``, ``addresses``
    * - E
      - Against an ideal clock at the pin, a stream output launched after

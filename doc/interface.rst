@@ -882,9 +882,11 @@ Resets during a transfer
        ends without TLAST on both sides, because the MAC shares the reset as
        ARESETn.
    * - ``rst_core_n`` while a record read or a CTRL write is pending
-     - A record read completes with SLVERR. A CTRL write completes with
-       SLVERR when the configuration side sees the reset in the cycle that
-       judges it, and otherwise with OKAY, its ARM lost in the reset.
+     - A record read completes with SLVERR when the configuration side sees
+       the reset before its record arrives, and otherwise with OKAY and the
+       record. A CTRL write completes with SLVERR when the configuration side
+       sees the reset in the cycle that judges it, and otherwise with OKAY,
+       its ARM lost in the reset.
        Configuration registers answer as usual and keep their values.
    * - ``rst_core_n`` while a lane carries a codeword
      - The lane FIFO resets as a whole and the codeword is lost. After the
@@ -910,9 +912,10 @@ Resets during a transfer
        PPDU ends and records are discarded until the next ARM, and, when a
        packet was open, it closes with TLAST and ``tuser[1]`` after a prefix
        of the PSDU and ERROR_END is set. Between PPDUs there is no other
-       effect. Every lane reset must be high from the ARM until the PPDU
-       ends, on every lane, including lanes that the PPDU does not use. A
-       lane reset that is low at the ARM ends the PPDU at once, and no
+       effect. Every lane reset, on every lane, including lanes that the
+       PPDU does not use, must rise at least two ``core_clk`` cycles before
+       the edge at which BVALID of the ARM write rises, and stay high until
+       the PPDU ends. One that rises later ends the PPDU at once, and no
        packet is sent.
 
 After a reset ends, the first access behaves as follows.

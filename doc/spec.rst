@@ -822,7 +822,8 @@ Six cases found in a second review of the top are settled as follows.
   after them, and the skid buffers and slots are cleared.
 - While the core domain is in reset, the configuration side reports it in
   STATUS.CORE_RESET, and accesses that need the core logic answer SLVERR. A
-  record read pending when ``rst_core_n`` asserts completes with SLVERR.
+  record read completes with SLVERR when the configuration side sees the
+  reset before its record arrives, and otherwise with OKAY and the record.
 - The budgets of the ``core_clk`` ports are measured from the mean arrival of
   ``core_clk`` at the port registers, because the MAC and the demapper were
   built to the same 550 ps insertion.
@@ -870,9 +871,10 @@ a gate are reset.
        edge of ``core_clk`` after ``rst_core_n`` falls until the second after
        the core side has left reset. Meanwhile STATUS reads 0x20 (CORE_RESET)
        and, like CTRL, the counters and the records, answers SLVERR. A record
-       read pending when the reset asserts completes with SLVERR, and a CTRL
-       write judged before the configuration side sees the reset answers OKAY
-       and its ARM is lost in the reset. The configuration registers keep
+       read completes with SLVERR when the configuration side sees the reset
+       before its record arrives, and otherwise with OKAY and the record. A
+       CTRL write judged before the configuration side sees the reset answers
+       OKAY and its ARM is lost in the reset. The configuration registers keep
        their values.
    * - ``rst_cfg_n``
      - (no such port)
