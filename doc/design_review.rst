@@ -410,7 +410,7 @@ already times.
        good die.
      - medium
      - The first stages were timed in shift with the pins balanced. Every
-       one still misses hold at FF (by up to 32 ps flat), because its data
+       one still misses hold at FF (by up to 35 ps flat), because its data
        comes straight from a register of the other tree and the two trees
        share only the ``scan_clk`` port. The shift exception keeps the first
        stages and drops the FIFO-word readers, which now meet hold. Pattern

@@ -64,24 +64,24 @@ pin, on the routed layout read flat (``make check-clocks-top`` and
      - mean at the top's registers, SS and FF
      - limit
    * - ``core_clk``
-     - 433.5 ps
-     - 256.0 ps
-     - 381.2 ps, 220.3 ps
+     - 435.6 ps
+     - 256.9 ps
+     - 383.2 ps, 219.8 ps
      - 550 ps
    * - ``cfg_clk``
      -
      -
-     - 396.6 ps, 245.5 ps
+     - 385.2 ps, 240.2 ps
      -
    * - ``lane_clkK``
-     - 127.8 ps
-     - 73.6 ps
+     - 128.3 ps
+     - 72.1 ps
      -
      - 350 ps
    * - ``scan_clk`` (shift)
      -
      -
-     - 655.3 ps, 354.4 ps
+     - 690.0 ps, 371.3 ps
      -
 
 Every port budget counts from the mean clock arrival at the top's own
@@ -89,10 +89,10 @@ registers, in both modes, and not from an ideal edge at the pin. Every
 functional port is registered in the top, so these are the registers that the
 SoC's logic meets. The SoC builds the MAC's and the demapper's trees to about
 the same insertion, and the budgets then hold. The engines' registers arrive
-within -33 to -20 ps (SS) and -4 to +7 ps (FF) of that mean. Skew is at most
-37.2 ps inside an engine and 80.9 ps across the block (limits 80 ps and
-100 ps). The figures are those of the release 1.1 layouts, whose trees run
-through the clock gates.
+within -40 to -26 ps (SS) and -5 to +7 ps (FF) of that mean. Skew is at most
+55.6 ps inside an engine and 98.4 ps across the block (limits 80 ps and
+100 ps). The figures are those of main's layouts (``make signoff`` at commit
+dded266), whose trees run through the clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -184,15 +184,15 @@ slack of the four lanes against that window (clock and lane report).
      - clock arrival spread
      - pin-to-flop data spread
    * - SS
-     - 270.2 ps / 263.5 ps
-     - 266.1 ps / 240.2 ps
-     - 6.0 ps
-     - 8.2 ps
+     - 266.6 ps / 259.0 ps
+     - 268.0 ps / 247.3 ps
+     - 6.3 ps
+     - 6.4 ps
    * - FF
-     - 289.9 ps / 282.5 ps
-     - 272.1 ps / 266.5 ps
-     - 1.4 ps
-     - 5.5 ps
+     - 284.8 ps / 279.2 ps
+     - 276.6 ps / 270.7 ps
+     - 2.7 ps
+     - 4.9 ps
 
 The first marker of a PPDU must reach the lane pins in the ``core_clk`` cycle
 after the one in which BVALID of the ARM write rises, or later. Markers of the
@@ -257,12 +257,12 @@ the M9 straps under each pad as its sources.
      - power
      - static drop, VDD / VSS
      - limit
-   * - each engine (engine sign-off run, clock gating)
-     - 46.7 mW (typical, the engine's workload run)
-     - 0.25% (worst rail)
+   * - each engine (engine sign-off run)
+     - 46.8 mW (typical, the engine's workload run)
+     - 0.26% (worst rail)
      - 0.7%
-   * - top, engines counted at their instances (top sign-off run, clock gating)
-     - 194.0 mW (typical, workload run)
+   * - top, engines counted at their instances (top sign-off run)
+     - 194.2 mW (typical, workload run)
      - 0.81% (worst rail)
      - 2.3%
 
@@ -274,7 +274,7 @@ Both levels gate ``core_clk`` (specification, Clock gating). The engines'
 decoders, loaders and output units and every SRAM clock pin run only while
 they have work, so the power follows the traffic: in the top bench's workload
 the decoders pass 58% of the clock edges and the SRAM ports 2% to 53%, and in
-its abort run, sleep included, the decoders pass 11%. During sleep after an
+its abort run, sleep included, the decoders pass 10%. During sleep after an
 abort only the sequencer with the NAV count, the abort unit, the AXI4-Lite
 side, the synchronizers and the port registers are clocked; the power in that
 interval is in ``runs/sleep_power.rst``. The macros' clock-pin energy, most
@@ -319,13 +319,13 @@ the second stage is unknown after the capture pulse and is masked in the
 unloaded pattern. These are the 10 second stages of each engine's lane FIFO
 (``u_lane.u_fifo.u_write_pointer_sync``, ``u_read_pointer_sync``,
 ``u_ack_sync`` and ``u_hold_sync``, register ``sync_out``). Their first stages
-miss hold in shift by up to 32 ps at FF, flat, because they are fed straight
+miss hold in shift by up to 35 ps at FF, flat, because they are fed straight
 from registers of the other clock tree.
 
 The block has 20 chains. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's
-(735 flops each), and bits 4K+7 to 4K+4 are engine K's (2,057, 2,057, 2,057
-and 2,054 flops). All four of the top's chains invert from ``scan_in`` to
-``scan_out`` (chain trace of the 1.1 layouts).
+(741, 741, 741 and 739 flops), and bits 4K+7 to 4K+4 are engine K's (2,057,
+2,057, 2,057 and 2,055 flops). Every chain inverts from ``scan_in`` to
+``scan_out`` (chain trace of main's layouts, ``make check-scan-top``).
 Reset synchronizers and the first stage of each data synchronizer are not in
 the chains. A lockup latch sits where a chain passes from a lane clock
 domain to ``core_clk``, and no chain passes from ``core_clk`` to a lane clock.

@@ -1156,8 +1156,8 @@ The measured duty is the share of ``core_clk`` edges that a gate passes: for
 the engine's own workload from the activity of the engine's sign-off run on
 its final netlist, and for the top bench's workload and abort runs from an RTL
 simulation with a probe that counts each gate's edges (``make gate-duty``,
-engine gates as the mean of the four engines). Figures from the gate-duty run
-of release 1.1 (runs/clock_gating.rst):
+engine gates as the mean of the four engines). Figures from the gate-duty step
+of ``make signoff`` at commit dded266 (runs/repairs.rst):
 
 .. list-table::
    :header-rows: 1
@@ -1169,55 +1169,55 @@ of release 1.1 (runs/clock_gating.rst):
    * - decoder shared control and rows
      - 61.1%
      - 57.7%
-     - 11.3%
+     - 9.7%
    * - running minimum (register level)
      - 45.5%
      - 53.3%
-     - 10.4%
+     - 8.5%
    * - records, signs, final minimum (register level)
      - 3.2 to 4.2%
      - 2.3 to 4.6%
-     - 0.4 to 0.6%
+     - 0.4 to 0.7%
    * - decision FIFO entry
      - 2.0%
      - 2.3%
-     - 0.6%
+     - 0.5%
    * - loader
      - 51.2%
      - 38.3%
-     - 29.9%
+     - 21.8%
    * - loader write-out
      - 3.7%
      - 2.8%
-     - 2.2%
+     - 1.6%
    * - output unit
      - 3.3%
      - 2.7%
-     - 1.7%
+     - 1.1%
    * - output gather, column, packing, beat entry
      - 0.2 to 2.6%
      - 0.2 to 2.3%
-     - 0.2 to 1.5%
+     - 0.1 to 1.0%
    * - posterior bank port
      - 24.0 to 24.5%
      - 27.8 to 28.0%
-     - 2.9 to 9.1%
+     - 1.7 to 8.0%
    * - check record RAM
      - 9.3%
      - 10.0%
-     - 1.6%
+     - 1.5%
    * - message FIFO port
      - 45.2 to 45.5%
      - 53.4%
-     - 10.1 to 10.4%
+     - 8.3 to 8.5%
    * - top data path
      -
      - 95.5%
-     - 35.0%
+     - 40.4%
    * - top stream
      -
      - 7.7%
-     - 2.5%
+     - 1.5%
    * - top record RAM
      -
      - 0.1%
@@ -1225,14 +1225,14 @@ of release 1.1 (runs/clock_gating.rst):
    * - top reorder macro port
      -
      - 2.0%
-     - 0.8 to 1.3%
+     - 0.5 to 1.0%
    * - top register-level gates
      -
      - 0.1 to 7.7%
-     - 0.1 to 2.6%
+     - 0.1 to 1.6%
 
 The abort run's figures cover the whole run, sleep included. The loader's
-29.9% there comes from the codewords loaded before the abort.
+21.8% there comes from the codewords loaded before the abort.
 
 Floorplan
 =========
@@ -1319,12 +1319,12 @@ the run records):
 
 The engine is 104.49 x 174.96 um, with a core of 17,981 um2, of which the
 standard cells took 5,696 um2 (own check) of the 10,785 um2 that the macros
-leave free in release 1.0. Release 1.1 keeps the outline. Its register-level
-gates remove more hold muxes than all its gates add, so synthesis gives
-11,120 um2 with the macros against 11,447 um2 in 1.0, and the routed cells
-take 5,618 um2, 52.09% of the free core (own check, runs/clock_gating.rst).
-The specification's 53% stays a cap, which the outline of 1.0 now meets with
-room to spare.
+leave free in release 1.0. Later releases and main keep the outline. The
+register-level gates remove more hold muxes than all the gates add, so on
+main synthesis gives 11,151 um2 with the macros against 11,447 um2 in 1.0,
+and the routed cells take 5,582 um2, 51.76% of the free core (own check,
+``make signoff`` at commit dded266, runs/repairs.rst). The specification's
+53% stays a cap, which the outline of 1.0 now meets with room to spare.
 
 The top floorplan step places the engines 10.368 um apart, 5.130 um above the
 south edge and 6.048 um from each end, in whole sites and M5 tracks, with a
@@ -1550,7 +1550,7 @@ tree carries only those of the branches below their common buffer. The
 FIFO words meet hold at their readers (the loader's queue, its ``awake`` flag
 and the read side's pointers) with the lane clock delayed. Every first stage
 of the lane FIFO's synchronizers is fed straight from a register of the other
-tree, and each still misses hold at FF, by up to 32 ps in the flat check. A first stage is out of
+tree, and each still misses hold at FF, by up to 35 ps in the flat check. A first stage is out of
 every chain and its only reader is a scan flop:
 
 - in ``shift`` that reader takes SI, so the first stage's value is never

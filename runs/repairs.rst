@@ -206,6 +206,113 @@ checkout's identical layouts, which wrote ``runs/signoff.csv``):
      - 626 cycles
      - 625 (``abort_other``), 2,063 (``abort_lanes``)
 
+Sign-off at the final layout commit
+-----------------------------------
+
+``make signoff`` ran again at commit dded266, in a new clean clone (``/work/rel``) with
+``build/`` empty, on 8 sign-off jobs, in 63 min 19 s. Every input of both sign-off runs (41
+files for the engine, 57 for the top, GDS, DEF, views and sources) had the same SHA-256 as in
+the runs with ``--record`` on the working checkout, so these are the layouts of 33487c8 and
+``runs/signoff.csv`` stands. Its summary, less the per-check, hand-off and bad-input lines::
+
+    make signoff at commit dded266
+    == make gds-engine engine-views gds-top: passed, 176 s
+    == make eco-layouts: passed, 40 s
+    capture eco: lane 0 chain of 10 BUFx4_ASAP7_75t_L, 24.6/-11.2 ps short of the centre at SS/FF
+    capture eco: lane 1 chain of 11 BUFx4_ASAP7_75t_L, 27.1/-6.8 ps short of the centre at SS/FF
+    capture eco: lane 2 chain of 12 BUFx4_ASAP7_75t_L, 25.8/-5.4 ps short of the centre at SS/FF
+    capture eco: lane 3 chain of 13 BUFx4_ASAP7_75t_L, 8.2/-12.2 ps short of the centre at SS/FF
+    == make signoff-eco-engine: passed, 679 s
+    SIGNOFF PASS ldpc_engine: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    == make --no-print-directory -C build/eco/tree handoff: passed, 79 s
+    == make signoff-eco-top: passed, 1753 s
+    SIGNOFF OPEN ldpc_top (not signed off): 30 passed; open: mutants; not applicable: antenna, rebuilt, faults
+    == make --no-print-directory -C build/eco/tree equivalence-engine EQUIVALENCE_STAGE=final: passed, 16 s
+    == make --no-print-directory -C build/eco/tree equivalence-top: passed, 6 s
+    == make --no-print-directory -C build/eco/tree own-checks: passed, 157 s
+    16 passed, 0 failed
+    == make --no-print-directory -C build/eco/tree own-checks-bad-inputs: passed, 501 s
+    every bad input rejected
+    == make --no-print-directory -C build/eco/tree gate-duty ...: passed, 3 s
+    == make --no-print-directory -C build/eco/tree sleep-power GATED_NAME=main: passed, 390 s
+    make signoff: 0 steps failed
+
+All ten hand-off SDCs passed. The sign-off figures are those of the table above. The own checks
+gave these figures, which the README and the integration notes carry; the clock and lane report
+(``clock_lane_report.rst``) was written by ``make clock-lane-report`` in the run's ECO copy
+afterwards, and its figures equal the own-check step's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - README before (1.1 or 1.2 layouts)
+     - main
+   * - flat setup at SS, func / shift and capture
+     - +104.1 / +419.0 ps
+     - +10.5 / +568.6 ps
+   * - flat hold at FF, each mode
+     - +7.2 to +7.3 ps
+     - +8.6 ps
+   * - engines' core registers from the top's mean, SS / FF
+     - -33 to -20 / -4 to +7 ps
+     - -39.5 to -26.3 / -4.6 to +6.9 ps
+   * - lane mean from core mean in capture, engines 0 to 3, SS
+     - +1.0, -6.6, -1.2, -11.9 ps
+     - -26.7, -25.9, -27.2, -7.9 ps
+   * - same at FF
+     - -10.9, -10.9, -0.5, -3.2 ps
+     - +5.9, +4.2, +1.0, +7.6 ps
+   * - nearest end of the core spread (any corner)
+     - 3.0 ps
+     - 2.4 ps (engine 2, SS)
+   * - core_clk insertion at SS / FF
+     - 433.5 / 256.0 ps
+     - 435.6 / 256.9 ps
+   * - core_clk skew in an engine / across, SS
+     - 37.2 / 80.9 ps
+     - 55.6 / 98.4 ps
+   * - lane_clk insertion at SS / FF, worst lane
+     - 127.9 / 73.6 ps
+     - 128.3 / 72.1 ps
+   * - worst lane capture margin; clock and data spread
+     - +240.2 ps; 6.0 and 8.2 ps
+     - +247.3 ps; 6.3 and 6.4 ps
+   * - engine utilization, SLVT share
+     - 52.09%, 0.42%
+     - 51.76%, 0.32%
+   * - top SLVT share (finish report)
+     - 2.0%
+     - 0.07% (11 of 15,468)
+   * - clock gates, engine / top
+     - 78 / 41
+     - 78 / 40 (the parser's address gate went with its register)
+   * - scan chains, top / engine
+     - 735 each / 2,057 to 2,054
+     - 741, 741, 741, 739 / 2,057, 2,057, 2,057, 2,055
+   * - sleep-interval power, whole top (with fixed macro adders)
+     - 95.0 mW
+     - 95.2 mW (391.7 mW in 1.0)
+
+The across-hierarchy skew rose with the engine's own tree (55.6 ps against 37.2 ps inside the
+engine), and stays 1.6 ps inside its 100 ps limit. In the top's abort run, which now also
+holds the three ``abort_lanes`` sets (30,306 cycles), the loader's duty is 21.8% (29.9% in
+1.1) and the data path's 40.4% (35.0%); the cause was not analysed. The workload duties are as
+in 1.1.
+
+The duties and the chain lengths come from ``make gate-duty`` and ``make check-scan-top`` in
+this run; the top's SLVT share from the routed top's finish report in its ECO copy.
+
+After the run, the first stages' hold in shift was read flat with their exception taken out,
+in the run's ECO copy::
+
+    SHIFT_CROSSINGS=/dev/null make check-flat-timing FLAT_MODES=shift OWN=build/probe_first_stage
+
+It failed, as it must. At FF all 40 first stages miss (``u_hold_sync`` -35.0 ps,
+``u_read_pointer_sync`` -21.3, ``u_ack_sync`` -19.6, ``u_write_pointer_sync`` -13.4); at SS 27
+of them (``u_ack_sync`` -37.2 ps, ``u_hold_sync`` -33.9, ``u_write_pointer_sync`` -24.3,
+``u_read_pointer_sync`` -7.1). Capture was not read this way.
+
 Not checked
 -----------
 
@@ -214,3 +321,5 @@ Not checked
   (``top_mutants.rst``).
 - CI passed 9 of 9 in 1,064 s on a clean clone of 33487c8; the later commits change the
   ``own-checks-bad-inputs`` and ``sleep-power`` recipes and documents, which CI does not run.
+- No layout run was made for the figures of the final section; the layouts were rebuilt by
+  ``make signoff`` and came out the same.

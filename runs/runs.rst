@@ -322,3 +322,23 @@ where a cell says "(flow)"; DRC counts the router's markers and the sign-off dec
      - 0
      - 9,046 / 2,094
      - release.rst
+   * - engine sign-off run of main at dded266, repaired RTL, clean clone (``make signoff``)
+     - ldpc_engine
+     - GDS, SIGNOFF PASS (mutants 28 of 30 and 17 of 20)
+     - +111.0
+     - 0
+     - +8.0 at FF in each mode
+     - none
+     - 0
+     - 29,028 / 5,482
+     - repairs.rst
+   * - top sign-off run of main at dded266, repaired RTL, clean clone (``make signoff``)
+     - ldpc_top
+     - GDS, SIGNOFF OPEN (mutants pending; 23 of 30, control 18 of 20)
+     - +19.0
+     - 0
+     - +9.8 at FF in each mode
+     - none
+     - 0
+     - 9,055 / 2,079
+     - repairs.rst
