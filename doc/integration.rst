@@ -136,10 +136,12 @@ synchronizer inside each level, so the SoC needs no synchronizer of its own.
      - lane K's capture and FIFO write side reset, and the read side is
        emptied. During an armed PPDU it ends the PPDU, and an open packet
        closes with TLAST and the error flag and sets ERROR_END. Every lane
-       reset, on every lane, must rise at least two ``core_clk`` cycles
-       before the edge at which BVALID of the ARM write rises, and stay high
-       until the PPDU ends. One that rises later ends the PPDU at once, and
-       no packet is sent. Between PPDUs it has no other effect.
+       reset, on every lane, must rise at least two ``core_clk`` cycles before
+       the edge at which BVALID of the ARM write rises, and stay high until
+       the PPDU ends. One that rises at or after that edge ends the PPDU at
+       once, and no packet is sent. One that rises in the two cycles before it
+       can do the same, or leave the PPDU to run as usual. Between PPDUs it
+       has no other effect.
 
 No port accepts a transfer while the logic behind it is in reset. At power-up
 we suggest this order:
@@ -148,11 +150,11 @@ we suggest this order:
    clocks.
 #. Release ``rst_core_n`` and ``rst_cfg_n``, in either order.
 #. Release the lane resets.
-#. Write the configuration, and write CTRL.ARM at least 4 ``cfg_clk``
-   cycles after ``rst_core_n`` rises, and so that its BVALID rises at least
-   two ``core_clk`` cycles after the last lane reset rises. An earlier ARM
-   may answer SLVERR and then has no effect. One whose BVALID rises sooner
-   after a lane reset ends its PPDU at once, and no packet is sent.
+#. Write the configuration, and write CTRL.ARM at least 4 ``cfg_clk`` cycles
+   after ``rst_core_n`` rises, and so that its BVALID rises at least two
+   ``core_clk`` cycles after the last lane reset rises. An earlier ARM may
+   answer SLVERR and then has no effect. One whose BVALID rises sooner after a
+   lane reset can end its PPDU at once, and then no packet is sent.
 
 A synchronizer needs clock edges to release, so each clock must run for at
 least three of its cycles after its reset rises, and ``core_clk`` for five

@@ -908,15 +908,16 @@ Resets during a transfer
      - The configuration registers return to their reset values. The PPDU
        goes on with the configuration copied at ARM.
    * - ``rst_laneK_n`` while lane K carries a codeword
-     - The codeword is abandoned without a record. While a PPDU runs, the
-       PPDU ends and records are discarded until the next ARM, and, when a
-       packet was open, it closes with TLAST and ``tuser[1]`` after a prefix
-       of the PSDU and ERROR_END is set. Between PPDUs there is no other
-       effect. Every lane reset, on every lane, including lanes that the
-       PPDU does not use, must rise at least two ``core_clk`` cycles before
-       the edge at which BVALID of the ARM write rises, and stay high until
-       the PPDU ends. One that rises later ends the PPDU at once, and no
-       packet is sent.
+     - The codeword is abandoned without a record. While a PPDU runs, the PPDU
+       ends and records are discarded until the next ARM, and, when a packet
+       was open, it closes with TLAST and ``tuser[1]`` after a prefix of the
+       PSDU and ERROR_END is set. Between PPDUs there is no other effect.
+       Every lane reset, on every lane, including lanes that the PPDU does not
+       use, must rise at least two ``core_clk`` cycles before the edge at
+       which BVALID of the ARM write rises, and stay high until the PPDU ends.
+       One that rises at or after that edge ends the PPDU at once, and no
+       packet is sent. One that rises in the two cycles before it can do the
+       same, or leave the PPDU to run as usual.
 
 After a reset ends, the first access behaves as follows.
 
