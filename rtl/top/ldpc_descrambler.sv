@@ -12,12 +12,14 @@ module ldpc_descrambler (
   input  logic [31:0] in_word,
   input  logic [3:0]  in_flags,
   input  logic [3:0]  in_carried,
+  input  logic [3:0]  in_partial,
   input  logic        in_end,
 
   output logic        out_valid,      // PSDU word: octets 4j to 4j + 3
   output logic [31:0] out_word,
   output logic [3:0]  out_flags,
   output logic [3:0]  out_carried,
+  output logic [3:0]  out_partial,
   output logic        out_end,
   output logic [15:0] next_half,      // octets 4j + 4 and 4j + 5
   output logic [1:0]  next_flags,
@@ -50,6 +52,7 @@ module ldpc_descrambler (
   logic [31:0] plain_word;
   logic [3:0]  plain_flags;
   logic [3:0]  plain_carried;
+  logic [3:0]  plain_partial;
   logic        plain_end;
   logic        plain_first;
 
@@ -85,6 +88,7 @@ module ldpc_descrambler (
     plain_word <= result[31:0];
     plain_flags <= in_flags;
     plain_carried <= in_carried;
+    plain_partial <= in_partial;
     plain_end <= in_end;
   end
 
@@ -93,6 +97,7 @@ module ldpc_descrambler (
   logic [15:0] held_half;
   logic [1:0]  held_flags;
   logic [1:0]  held_carried;
+  logic [1:0]  held_partial;
   logic        state_flag;            // the descrambler state came from a failed or lost codeword
 
   always_ff @(posedge clk) begin
@@ -126,9 +131,11 @@ module ldpc_descrambler (
     held_half <= plain_word[31:16];
     held_flags <= plain_flags[3:2];
     held_carried <= plain_carried[3:2];
+    held_partial <= plain_partial[3:2];
     out_word <= {plain_word[15:0], held_half};
     out_flags <= {plain_flags[1:0], held_flags} | {4{state_flag}};
     out_carried <= {plain_carried[1:0], held_carried};
+    out_partial <= {plain_partial[1:0], held_partial};
     out_end <= plain_end;
   end
 

@@ -19,6 +19,7 @@ module ldpc_gearbox (
   output logic [31:0] out_word,
   output logic [3:0]  out_flags,      // one for each octet
   output logic [3:0]  out_carried,    // the octet holds a bit of a codeword or its filler
+  output logic [3:0]  out_partial,    // a carried octet that the closing beat completes
   output logic        out_end,
   output logic        busy
 );
@@ -27,6 +28,7 @@ module ldpc_gearbox (
   logic [6:0]  count;                 // valid bits in the buffer, 0 to 95
   logic [11:0] flags;
   logic [11:0] carried;
+  logic [11:0] partial;
   logic        end_pending;
 
   logic        emit;
@@ -35,6 +37,7 @@ module ldpc_gearbox (
   logic [95:0] kept;
   logic [11:0] kept_flags;
   logic [11:0] kept_carried;
+  logic [11:0] kept_partial;
   logic [6:0]  kept_count;
   logic [6:0]  reach;
   logic [11:0] touched;
@@ -56,23 +59,27 @@ module ldpc_gearbox (
       kept = {32'b0, buffer[95:32]};
       kept_flags = {4'b0, flags[11:4]};
       kept_carried = {4'b0, carried[11:4]};
+      kept_partial = {4'b0, partial[11:4]};
       kept_count = final_word ? 7'd0 : count - 7'd32;
     end else begin
       kept = buffer;
       kept_flags = flags;
       kept_carried = carried;
+      kept_partial = partial;
       kept_count = count;
     end
   end
 
-  // Octets that only the closing beat touched are not carried. The zero fill of the final word
-  // lies past the 16 bits of that beat, so no carried octet holds any of it and it needs no flag.
+  // Octets that only the closing beat touched are not carried, and a carried octet that it touched
+  // is partial. The zero fill of the final word lies past the 16 bits of that beat, so no carried
+  // octet holds any of it and it needs no flag.
   always_ff @(posedge clk) begin
     if (reset | clear) begin
       buffer <= 96'd0;
       count <= 7'd0;
       flags <= 12'd0;
       carried <= 12'd0;
+      partial <= 12'd0;
       end_pending <= 1'b0;
     end else begin
       if (take) begin
@@ -80,12 +87,14 @@ module ldpc_gearbox (
         count <= kept_count + in_bits;
         flags <= kept_flags | (touched & {12{in_flag}});
         carried <= kept_carried | (touched & {12{~in_end}});
+        partial <= kept_partial | (touched & kept_carried & {12{in_end}});
         end_pending <= in_end;
       end else begin
         buffer <= kept;
         count <= kept_count;
         flags <= kept_flags;
         carried <= kept_carried;
+        partial <= kept_partial;
       end
     end
   end
@@ -112,6 +121,7 @@ module ldpc_gearbox (
     out_word <= buffer[31:0];
     out_flags <= flags[3:0];
     out_carried <= carried[3:0];
+    out_partial <= partial[3:0];
     out_end <= final_word;
   end
 

@@ -15,6 +15,7 @@ module ldpc_parser (
   input  logic [31:0] in_word,
   input  logic [3:0]  in_flags,
   input  logic [3:0]  in_carried,
+  input  logic [3:0]  in_partial,
   input  logic        in_end,
   input  logic [15:0] in_next_half,   // octets 4j + 4 and 4j + 5
   input  logic [1:0]  in_next_flags,
@@ -83,6 +84,7 @@ module ldpc_parser (
   logic [31:0] check_word;
   logic [3:0]  check_flags;
   logic [3:0]  check_carried;
+  logic [3:0]  check_partial;
   logic        check_end;
   logic [15:0] check_next_half;
   logic [1:0]  check_next_flags;
@@ -110,6 +112,7 @@ module ldpc_parser (
     check_word <= in_word;
     check_flags <= in_flags;
     check_carried <= in_carried;
+    check_partial <= in_partial;
     check_end <= in_end;
     check_next_half <= in_next_half;
     check_next_flags <= in_next_flags;
@@ -137,7 +140,7 @@ module ldpc_parser (
   logic        is_last;
   logic [3:0]  inside_psdu;           // octets inside PSDU_LEN
   logic [3:0]  keep;
-  logic        uncarried;             // an octet inside PSDU_LEN lies past the data field
+  logic        uncarried;             // an octet inside PSDU_LEN lies wholly or partly past the data field
   logic        full_word;
   logic [13:0] length;
   logic        at_delimiter;
@@ -159,7 +162,7 @@ module ldpc_parser (
   end
 
   assign keep = inside_psdu & check_carried;
-  assign uncarried = |(inside_psdu & ~check_carried);
+  assign uncarried = |(inside_psdu & (~check_carried | check_partial));
   assign full_word = &keep;
   assign length = {check_word[3:2], check_word[15:4]};
   assign at_delimiter = (skip == 13'd0) & full_word;

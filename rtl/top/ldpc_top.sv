@@ -502,11 +502,13 @@ module ldpc_top (
   logic [31:0] data_word;
   logic [3:0]  data_flags;
   logic [3:0]  data_carried;
+  logic [3:0]  data_partial;
   logic        data_end;
   logic        psdu_valid;
   logic [31:0] psdu_word;
   logic [3:0]  psdu_flags;
   logic [3:0]  psdu_carried;
+  logic [3:0]  psdu_partial;
   logic        psdu_end;
   logic [15:0] psdu_next_half;
   logic [1:0]  psdu_next_flags;
@@ -563,6 +565,7 @@ module ldpc_top (
     .out_word    (data_word),
     .out_flags   (data_flags),
     .out_carried (data_carried),
+    .out_partial (data_partial),
     .out_end     (data_end),
     .busy        (gearbox_busy)
   );
@@ -579,11 +582,13 @@ module ldpc_top (
     .in_word      (data_word),
     .in_flags     (data_flags),
     .in_carried   (data_carried),
+    .in_partial   (data_partial),
     .in_end       (data_end),
     .out_valid    (psdu_valid),
     .out_word     (psdu_word),
     .out_flags    (psdu_flags),
     .out_carried  (psdu_carried),
+    .out_partial  (psdu_partial),
     .out_end      (psdu_end),
     .next_half    (psdu_next_half),
     .next_flags   (psdu_next_flags),
@@ -624,6 +629,7 @@ module ldpc_top (
     .in_word            (psdu_word),
     .in_flags           (psdu_flags),
     .in_carried         (psdu_carried),
+    .in_partial         (psdu_partial),
     .in_end             (psdu_end),
     .in_next_half       (psdu_next_half),
     .in_next_flags      (psdu_next_flags),
