@@ -271,6 +271,9 @@ The model chooses these details, which the specification leaves open:
   descrambler input.
 - When the data field ends on a beat boundary before PSDU_LEN octets, the
   packet closes on a beat of its own without octets. No set has this case.
+- When the data field ends inside octet PSDU_LEN-1, every octet is kept and
+  the beat that holds octet PSDU_LEN-1 closes the packet with TUSER[1], also
+  when that beat is full. No set has a full closing beat of this kind.
 - TUSER[0] is set on every beat with at least one kept octet that holds a
   bit of a failed codeword or of filler, and on every beat when SERVICE
   octet 0 holds one, because the descrambler state then may be wrong.
@@ -378,6 +381,11 @@ the engines correct in one or two iterations.
      - code 8 with N_shrt = 200 and PSDU_LEN 120: the 772 data bits end 4
        bits into PSDU octet 94, so the packet holds octets 0 to 94, octet 94
        flagged, and closes with TUSER[1]
+   * - ``data_partial``
+     - 1
+     - code 9 (1944 bits, rate 2/3) with N_shrt = 29 and PSDU_LEN 157: the
+       data bits end 3 bits into PSDU octet 156, the last one, so the packet
+       holds every octet, octet 156 flagged, and closes with TUSER[1]
    * - ``service_fail``
      - 4
      - code 9 (1944 bits, rate 2/3) filled by a PSDU of 646 octets. Codeword

@@ -217,7 +217,10 @@ not one of the runs below.
        delimiter, so PSDU octets 8 to 13 hold a foreign Address 1 that must
        not lead to an abort. Then set ``data_short``, whose one codeword ends
        4 bits into PSDU octet 94 of 120: 12 beats, the last with TKEEP 0x7F,
-       TLAST and ``tuser`` 11, and ERROR_END set.
+       TLAST and ``tuser`` 11, and ERROR_END set. Then set ``data_partial``,
+       whose one codeword of code 9 ends 3 bits into PSDU octet 156, the last
+       of PSDU_LEN 157, so every octet is kept: 20 beats, the last with TKEEP
+       0x1F, TLAST and ``tuser`` 11, and ERROR_END set.
      - finding 7, shortening, case A, data field ending early
    * - ``resets``
      - ``rst_core_n`` alone in mid-packet with a beat waiting on TREADY
@@ -416,6 +419,12 @@ beat). ``data_short`` closed on a beat with TKEEP 0xFF and ``tuser`` 10.
 command on the same RTL. The comparison that leaves out the bits past the
 end of the data field failed on a copy of ``data_short`` with a carried bit
 of octet 94 flipped, and passed with a bit past the end flipped.
+
+Set ``data_partial`` failed alone (``+test=set``) in the four-state simulator
+on the RTL of 479bc7c, before the parser counted a partly carried octet inside
+PSDU_LEN as missing. The packet closed as a normal end on beat 19 with TKEEP
+0x1F, TLAST and ``tuser`` 01, and STATUS read 0x00 where 0x10 was expected.
+The same run passed on the repaired RTL of 437e439.
 
 The lane window assertion fired in both simulators on a copy of the lane
 driver that changes data and marker on the lane edge ("changed 0.000 ns

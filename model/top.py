@@ -109,11 +109,14 @@ def descramble(data):
     return data ^ sequence
 
 
+def psdu_bits(config):
+    return max(config.layout().capacity() - ppdu_format.SERVICE_BITS, 0)
+
+
 # Octets kept on the stream: those inside PSDU_LEN that hold at least one bit of the
 # data field.
 def carried_octets(config):
-    psdu_bits = max(config.layout().capacity() - ppdu_format.SERVICE_BITS, 0)
-    return min(config.psdu_length, -(-psdu_bits // 8))
+    return min(config.psdu_length, -(-psdu_bits(config) // 8))
 
 
 # Bits past the end of the data field are filler, so a partly carried octet is flagged.
@@ -255,7 +258,9 @@ def stream(octets, octet_flags, close_after=None):
 # TOP
 
 # decoded holds one Decoded per codeword in PPDU order. error_after ends the PPDU
-# after that many octets (a lane reset or an arm over an open PPDU).
+# after that many octets (a lane reset or an arm over an open PPDU). A data field
+# that ends short of PSDU_LEN octets ends the packet in error, also when it ends
+# inside octet PSDU_LEN-1 and every octet is kept.
 def run(config, decoded, abort_us=0, error_after=None):
     data, flags = drain(config, decoded)
     octets, octet_flags = psdu_octets(config, data, flags)
@@ -281,6 +286,12 @@ def run(config, decoded, abort_us=0, error_after=None):
     elif len(octets) < config.psdu_length:
         outcome.error_end = True
         outcome.beats = stream(octets, octet_flags, close_after=len(octets))
+    elif psdu_bits(config) < 8 * config.psdu_length:
+        # The beat of octet PSDU_LEN-1 is the TLAST beat, so it takes the error flag even
+        # when it is full, and no beat without octets follows.
+        outcome.error_end = True
+        outcome.beats = stream(octets, octet_flags)
+        outcome.beats[-1].user |= 2
     else:
         outcome.beats = stream(octets, octet_flags)
     return outcome

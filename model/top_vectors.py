@@ -328,6 +328,17 @@ def set_data_short():
     return prepare("data_short", config, psdu, rng, seed=0x2D, cut=True)
 
 
+# PSDU_LEN 157 in one codeword of code 9 with 1,267 data bits, so the data field ends 3 bits
+# into PSDU octet 156, the last inside PSDU_LEN. Every octet is kept and the packet still
+# ends in error.
+def set_data_partial():
+    rng = np.random.default_rng(120)
+    frames = mpdus_to(STATION, [30, 10], 60, rng)
+    psdu, _ = ppdu.ampdu(frames, total=157)
+    config = make_config(9, 1, psdu, shorten=29, ppdu_time=30)
+    return prepare("data_partial", config, psdu, rng, seed=0x35, cut=True)
+
+
 # Codeword 0 beyond correction, with wrong decisions on data bits 0 to 6 at full
 # confidence, so the descrambler takes a wrong state. The engine model must confirm both.
 def spoil_service(vectors, rng):
@@ -380,6 +391,7 @@ SETS = {
     "abort_lanes_4us": lambda: set_abort_lanes("abort_lanes_4us", early_stop=1, gap_us=4),
     "abort_lanes_12us": lambda: set_abort_lanes("abort_lanes_12us", early_stop=1, gap_us=12),
     "data_short": set_data_short,
+    "data_partial": set_data_partial,
     "service_fail": set_service_fail,
     "service_fail_short": set_service_fail_short,
 }

@@ -380,6 +380,40 @@ def test_parser_reads_whole_kept_words_only():
     assert outcome.records == [top.record_word(0, 60, 0, 0), top.record_word(16, 40, 0, 0)]
 
 
+def partial_end_case(code, codewords, shorten, psdu_length):
+    rng = np.random.default_rng(psdu_length)
+    psdu = rng.integers(0, 256, size=psdu_length, dtype=np.uint8).tobytes()
+    frame = ppdu.build(psdu, code, codewords, shorten, cut=True)
+    config = top.Config(code, codewords, psdu_length, STATION, shorten)
+    return frame, top.run(config, sent(frame))
+
+
+# The data field ends 5, 7, 6 and 5 bits short of PSDU_LEN octets, inside octets 156, 235,
+# 40 and 159, so every octet is kept but the last is carried only in part. With PSDU_LEN
+# 160 that octet fills its beat, which still closes the packet.
+@pytest.mark.parametrize("code,codewords,shorten,psdu_length",
+                         [(9, 1, 29, 157), (8, 2, 47, 236), (2, 1, 148, 41), (9, 1, 5, 160)])
+def test_partly_carried_octet_inside_psdu_len_ends_in_error(code, codewords, shorten, psdu_length):
+    frame, outcome = partial_end_case(code, codewords, shorten, psdu_length)
+    assert outcome.psdu[:-1] == frame.psdu[:-1] and len(outcome.psdu) == psdu_length
+    assert outcome.octet_flags.tolist() == [False] * (psdu_length - 1) + [True]
+
+    beats = outcome.beats
+    last_keep = (1 << ((psdu_length - 1) % 8 + 1)) - 1
+    assert len(beats) == -(-psdu_length // 8)
+    assert all((beat.keep, beat.last, beat.user) == (0xFF, 0, 0) for beat in beats[:-1])
+    assert (beats[-1].keep, beats[-1].last, beats[-1].user) == (last_keep, 1, 3)
+    assert outcome.error_end and outcome.status() == 0x10
+
+
+# Five fewer shortening bits end the data field with octet 156 itself.
+def test_data_field_ending_with_psdu_len_ends_normally():
+    frame, outcome = partial_end_case(9, 1, 24, 157)
+    assert outcome.psdu == frame.psdu
+    assert (outcome.beats[-1].keep, outcome.beats[-1].last, outcome.beats[-1].user) == (0x1F, 1, 0)
+    assert not outcome.error_end and outcome.status() == 0
+
+
 # FAILED SERVICE CODEWORD
 
 def test_failed_service_octet_flags_every_beat():
