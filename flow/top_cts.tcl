@@ -45,13 +45,9 @@ set pin_x [um $pin_x]
 set pin_y [um $pin_y]
 
 # CLOCK MUXES
-# Both of the top's clock muxes stand beside the core_clk pin, so that scan_clk reaches them
-# at the same time in shift. cfg_clk is carried there from its pin on the west edge by two
-# buffers.
-$core_mux setLocation [dbu [expr {$pin_x + 2.0}]] [dbu [expr {$pin_y - 3.0}]]
-$core_mux setPlacementStatus PLACED
-$config_mux setLocation [dbu [expr {$pin_x - 2.0}]] [dbu [expr {$pin_y - 3.0}]]
-$config_mux setPlacementStatus PLACED
+# Both of the top's clock muxes stand beside the core_clk pin, where the placement stage put
+# them, so that scan_clk reaches them at the same time in shift. cfg_clk is carried there from
+# its pin on the west edge by two buffers.
 
 set top_sinks {}
 foreach iterm [$core_net getITerms] {
@@ -197,6 +193,26 @@ proc lengthen_chain {driver name target_proc {cell ""}} {
     return $chain
 }
 
+# EAST AND WEST ENGINES
+# The core_clk pin lies east of the die's centre, so the trunk to the east split buffer is the
+# shorter, and engines 2 and 3 saw core_clk about 12 ps before engines 0 and 1 at SS and 10 ps
+# at FF. Their macros were then the hierarchy's earliest core_clk sinks. A buffer ahead of the
+# east split buffer, beside it, and a chain behind it where that is not enough, even the halves.
+proc half_gap {corner} {
+    set pins [lmap entry [engine_arrivals $corner] {lindex $entry 0}]
+    expr {([lindex $pins 0] + [lindex $pins 1] - [lindex $pins 2] - [lindex $pins 3]) / 2.0}
+}
+set east [lindex $trunk_buffers 2]
+lassign [$east getLocation] east_x east_y
+unset_dont_touch [get_cells [$east getName]]
+set east_feed [placed_buffer BUFx12f_ASAP7_75t_L -load_pins [get_pins [$east getName]/A] \
+    -location [list [um [expr {$east_x + [dbu 3.0]}]] [um $east_y]] -buffer_name core_clk_east_feed -net_name core_clk_east_feed]
+set_dont_touch [get_cells [$east getName]]
+detailed_placement
+estimate_parasitics -placement
+puts [format "top cts: east feed buffer, engine halves %.1f/%.1f ps apart at SS/FF" [half_gap ss] [half_gap ff]]
+set east_chain [concat [list $east_feed] [lengthen_chain $east_feed core_clk_east {list [half_gap ss] [half_gap ff]} BUFx12f_ASAP7_75t_L]]
+
 proc engine_gap {corner} {
     expr {[mean [lmap entry [engine_arrivals $corner] {lindex $entry 1}]] - [register_arrival core_clk $corner]}
 }
@@ -221,8 +237,8 @@ if {[engine_gap ss] < -5.0 && [engine_gap ff] < -5.0} {
 }
 set config_chain [lengthen_chain $config_mux cfg_clk_top \
     {lmap corner {ss ff} {expr {[register_arrival core_clk $corner] - [register_arrival cfg_clk $corner]}}}]
-set_dont_touch [get_cells [lmap buffer [concat [list $top_root] $free_roots $core_chain $engine_chain $config_chain] { $buffer getName }]]
-puts "top cts: [llength $core_chain] buffers delay core_clk at the top, [llength $engine_chain] the engine trunk, [llength $config_chain] cfg_clk"
+set_dont_touch [get_cells [lmap buffer [concat [list $top_root] $free_roots $east_chain $core_chain $engine_chain $config_chain] { $buffer getName }]]
+puts "top cts: [llength $east_chain] buffers delay the east engines, [llength $core_chain] core_clk at the top, [llength $engine_chain] the engine trunk, [llength $config_chain] cfg_clk"
 report_clock_figures "balanced"
 
 source flow/tree_repair.tcl
