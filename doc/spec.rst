@@ -698,7 +698,9 @@ meaning. Bits of a codeword that did not converge are passed on and flagged in
 the same way. After the last codeword the drain sends a closing beat of 16
 bits, and the gearbox fills its final word with zeros. No codeword carries
 those bits, so they are marked as filler, and an octet made only of them is
-not kept (interface, AXI4-Stream).
+not kept (interface, AXI4-Stream). An octet that they complete is kept and
+marked as partial. When it lies inside PSDU_LEN, the data field has ended
+before the PSDU, and the parser closes the packet as an error end.
 
 Descrambler
 -----------
@@ -1122,8 +1124,8 @@ gate, so a record read after TLAST or during sleep is answered.
 
 Register-level gates hold the skid entries (16 gates of 71 bits), the collect
 counters (42), the drain's read, raw and output stages (64, 73 and 73), the
-gearbox word (41), the descrambler's plain and output words (41 and 61), the
-parser's check, word, record window and answer registers (60, 42, 64 and 32),
+gearbox word (45), the descrambler's plain and output words (45 and 67), the
+parser's check, word, record window and answer registers (64, 42, 64 and 32),
 the axis held word (36) and queue entries (75 each), the
 sequencer's configuration copy (123) and divider (36), and STA_ADDR_LO on
 ``cfg_clk`` (32).
