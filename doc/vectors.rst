@@ -386,6 +386,12 @@ the engines correct in one or two iterations.
      - code 9 (1944 bits, rate 2/3) with N_shrt = 29 and PSDU_LEN 157: the
        data bits end 3 bits into PSDU octet 156, the last one, so the packet
        holds every octet, octet 156 flagged, and closes with TUSER[1]
+   * - ``data_partial_late``
+     - 2
+     - code 8 with N_shrt = 333 and PSDU_LEN 200: the data bits end 3 bits
+       into PSDU octet 199, the last one, and codeword 1 comes two codeword
+       lengths (1,944 edges) after codeword 0 on lane 1, so the data path runs
+       dry between them. Run with TREADY high in one cycle of every four
    * - ``service_fail``
      - 4
      - code 9 (1944 bits, rate 2/3) filled by a PSDU of 646 octets. Codeword

@@ -220,7 +220,14 @@ not one of the runs below.
        TLAST and ``tuser`` 11, and ERROR_END set. Then set ``data_partial``,
        whose one codeword of code 9 ends 3 bits into PSDU octet 156, the last
        of PSDU_LEN 157, so every octet is kept: 20 beats, the last with TKEEP
-       0x1F, TLAST and ``tuser`` 11, and ERROR_END set.
+       0x1F, TLAST and ``tuser`` 11, and ERROR_END set. Then set
+       ``data_partial_late`` with TREADY high in one cycle of every four, so
+       the stream queue stays full. Its two codewords of code 8 end 3 bits
+       into PSDU octet 199 of 200, and codeword 1 comes two codeword lengths
+       late on lane 1, so the data path runs dry between them and can stop
+       between the closing beat and the word with the partial octet: 25
+       beats, the last with TKEEP 0xFF, TLAST and ``tuser`` 11, and ERROR_END
+       set.
      - finding 7, shortening, case A, data field ending early
    * - ``resets``
      - ``rst_core_n`` alone in mid-packet with a beat waiting on TREADY
@@ -425,6 +432,12 @@ on the RTL of 479bc7c, before the parser counted a partly carried octet inside
 PSDU_LEN as missing. The packet closed as a normal end on beat 19 with TKEEP
 0x1F, TLAST and ``tuser`` 01, and STATUS read 0x00 where 0x10 was expected.
 The same run passed on the repaired RTL of 437e439.
+On a copy of the RTL whose gearbox shifts the partial marks in every cycle
+without a word out, ``addresses`` failed at set ``data_partial_late`` (beat 24
+with TKEEP 0xFF, TLAST and ``tuser`` 01, and STATUS 0x00 where 0x10 was
+expected), while ``data_partial`` passed on it with TREADY high and, in a probe
+copy of the bench, with TREADY high in one cycle of every 2, 3, 4, 5, 6 or 8
+at each phase.
 
 The lane window assertion fired in both simulators on a copy of the lane
 driver that changes data and marker on the lane edge ("changed 0.000 ns

@@ -339,6 +339,21 @@ def set_data_partial():
     return prepare("data_partial", config, psdu, rng, seed=0x35, cut=True)
 
 
+# PSDU_LEN 200 in two codewords of code 8 with 805 and 806 data bits, so the data field ends
+# 3 bits into PSDU octet 199. Codeword 1 comes two codeword lengths late on lane 1, so the data
+# path runs dry between the codewords. After that the closing beat is taken in a cycle that
+# completes a stream beat, which the one-codeword sets do not give, and a full stream queue can
+# then stop the data path before the word with the partial octet goes out.
+def set_data_partial_late():
+    rng = np.random.default_rng(121)
+    frames = mpdus_to(STATION, [30, 10], 60, rng)
+    psdu, _ = ppdu.ampdu(frames, total=200)
+    config = make_config(8, 2, psdu, shorten=333, ppdu_time=30)
+    vectors = prepare("data_partial_late", config, psdu, rng, seed=0x35, cut=True)
+    vectors.gaps = [0, 2 * (vectors.frame.layout.n // 2)]
+    return vectors
+
+
 # Codeword 0 beyond correction, with wrong decisions on data bits 0 to 6 at full
 # confidence, so the descrambler takes a wrong state. The engine model must confirm both.
 def spoil_service(vectors, rng):
@@ -392,6 +407,7 @@ SETS = {
     "abort_lanes_12us": lambda: set_abort_lanes("abort_lanes_12us", early_stop=1, gap_us=12),
     "data_short": set_data_short,
     "data_partial": set_data_partial,
+    "data_partial_late": set_data_partial_late,
     "service_fail": set_service_fail,
     "service_fail_short": set_service_fail_short,
 }
