@@ -409,8 +409,8 @@ already times.
        hold check, so a pattern that predicts the second stage can fail on a
        good die.
      - medium
-     - The first stages were timed in shift with the pins balanced. Every
-       one still misses hold at FF (by up to 35 ps flat), because its data
+     - The first stages were timed in shift with the pins balanced. 34 of
+       the 40 miss hold at FF (by up to 32 ps flat), because their data
        comes straight from a register of the other tree and the two trees
        share only the ``scan_clk`` port. The shift exception keeps the first
        stages and drops the FIFO-word readers, which now meet hold. Pattern

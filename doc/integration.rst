@@ -64,24 +64,24 @@ pin, on the routed layout read flat (``make check-clocks-top`` and
      - mean at the top's registers, SS and FF
      - limit
    * - ``core_clk``
-     - 435.6 ps
-     - 256.9 ps
-     - 383.2 ps, 219.8 ps
+     - 443.9 ps
+     - 257.8 ps
+     - 392.7 ps, 226.1 ps
      - 550 ps
    * - ``cfg_clk``
      -
      -
-     - 385.2 ps, 240.2 ps
+     - 393.5 ps, 246.5 ps
      -
    * - ``lane_clkK``
-     - 128.3 ps
+     - 128.1 ps
      - 72.1 ps
      -
      - 350 ps
    * - ``scan_clk`` (shift)
      -
      -
-     - 690.0 ps, 371.3 ps
+     - 500.1 ps, 304.9 ps
      -
 
 Every port budget counts from the mean clock arrival at the top's own
@@ -89,10 +89,10 @@ registers, in both modes, and not from an ideal edge at the pin. Every
 functional port is registered in the top, so these are the registers that the
 SoC's logic meets. The SoC builds the MAC's and the demapper's trees to about
 the same insertion, and the budgets then hold. The engines' registers arrive
-within -40 to -26 ps (SS) and -5 to +7 ps (FF) of that mean. Skew is at most
-55.6 ps inside an engine and 98.4 ps across the block (limits 80 ps and
+within -35 to -30 ps (SS) and +0.5 to +1.5 ps (FF) of that mean. Skew is at
+most 55.6 ps inside an engine and 91.5 ps across the block (limits 80 ps and
 100 ps). The figures are those of main's layouts (``make signoff`` at commit
-dded266), whose trees run through the clock gates.
+96eeb45), whose trees run through the clock gates.
 
 .. list-table::
    :header-rows: 1
@@ -187,11 +187,11 @@ slack of the four lanes against that window (clock and lane report).
      - pin-to-flop data spread
    * - SS
      - 266.6 ps / 259.0 ps
-     - 268.0 ps / 247.3 ps
+     - 268.1 ps / 247.3 ps
      - 6.3 ps
      - 6.4 ps
    * - FF
-     - 284.8 ps / 279.2 ps
+     - 284.7 ps / 279.2 ps
      - 276.6 ps / 270.7 ps
      - 2.7 ps
      - 4.9 ps
@@ -321,13 +321,14 @@ the second stage is unknown after the capture pulse and is masked in the
 unloaded pattern. These are the 10 second stages of each engine's lane FIFO
 (``u_lane.u_fifo.u_write_pointer_sync``, ``u_read_pointer_sync``,
 ``u_ack_sync`` and ``u_hold_sync``, register ``sync_out``). Their first stages
-miss hold in shift by up to 35 ps at FF, flat, because they are fed straight
-from registers of the other clock tree.
+miss hold in shift by up to 32 ps at FF and 39 ps at SS, flat, because they
+are fed straight from registers of the other clock tree.
 
 The block has 20 chains. ``scan_in[3:0]`` and ``scan_out[3:0]`` are the top's
-(741, 741, 741 and 739 flops), and bits 4K+7 to 4K+4 are engine K's (2,057,
-2,057, 2,057 and 2,055 flops). Every chain inverts from ``scan_in`` to
-``scan_out`` (chain trace of main's layouts, ``make check-scan-top``).
+(748 flops each), and bits 4K+7 to 4K+4 are engine K's (2,057, 2,057, 2,057
+and 2,055 flops). Every scan flop inverts, so the engines' chains invert from
+``scan_in`` to ``scan_out`` and the top's do not (chain trace of main's
+layouts, ``make check-scan-top``).
 Reset synchronizers and the first stage of each data synchronizer are not in
 the chains. A lockup latch sits where a chain passes from a lane clock
 domain to ``core_clk``, and no chain passes from ``core_clk`` to a lane clock.

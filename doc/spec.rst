@@ -1159,7 +1159,7 @@ the engine's own workload from the activity of the engine's sign-off run on
 its final netlist, and for the top bench's workload and abort runs from an RTL
 simulation with a probe that counts each gate's edges (``make gate-duty``,
 engine gates as the mean of the four engines). Figures from the gate-duty step
-of ``make signoff`` at commit dded266 (runs/repairs.rst):
+of ``make signoff`` at commit 96eeb45 (runs/partial_octet.rst):
 
 .. list-table::
    :header-rows: 1
@@ -1325,7 +1325,7 @@ leave free in release 1.0. Later releases and main keep the outline. The
 register-level gates remove more hold muxes than all the gates add, so on
 main synthesis gives 11,151 um2 with the macros against 11,447 um2 in 1.0,
 and the routed cells take 5,582 um2, 51.76% of the free core (own check,
-``make signoff`` at commit dded266, runs/repairs.rst). The specification's
+``make signoff`` at commit 96eeb45, runs/partial_octet.rst). The specification's
 53% stays a cap, which the outline of 1.0 now meets with room to spare.
 
 The top floorplan step places the engines 10.368 um apart, 5.130 um above the
@@ -1375,8 +1375,10 @@ Clock trees
 The ``core_clk`` pin is at the middle of the north edge. A trunk on M7, with
 its buffers placed by script, splits once at about a quarter of the die width
 from each side and again at each engine's clock pin, in the middle of the
-engine's north edge. The trunk starts after the ``core_clk`` mux, so the
-engines take ``scan_clk`` through it in shift. Inside an engine the tree is
+engine's north edge. The pin lies east of the die's centre, so a buffer ahead
+of the east split buffer brings engines 2 and 3 level with engines 0 and 1.
+The trunk starts after the ``core_clk`` mux, so the engines take ``scan_clk``
+through it in shift. Inside an engine the tree is
 built from the ``core_clk`` and ``lane_clk`` pins through the clock gates, so
 that the tree builder balances every gated branch against the ungated
 registers. Each unit gate is placed first at the centre of its registers, a
@@ -1507,10 +1509,17 @@ at placement and kept out of repair: one above the channel between engines 2
 and 3, one in the lane strip below it, which feeds the muxes of engines 2 and
 3, and one in the strip under each channel further west. Left to the slew
 repair of a long data net, this branch came out as a chain of up to 15 small
-buffers, whose delay moved by about 250 ps between layouts.
+buffers, whose delay moved by about 250 ps between layouts. The ``core_clk``
+and ``cfg_clk`` muxes beside the ``core_clk`` pin take ``scan_clk`` from its
+pin at the east end of the north edge in the same way, through three
+``BUFx12f`` buffers along the edge, the first of which also feeds the lane
+branch. Left to repair, that net's delay moved by 21 ps at SS and 11 ps at FF
+between layouts, which shifted every engine's core registers against its
+lane registers in capture.
 
-Through the branch alone the lane registers take the edge 150 to 200 ps
-before the core registers at FF and 300 to 375 ps before at SS. An ECO on the
+Through these branches alone the lane registers take the edge 80 to 140 ps
+before the middle of the core registers' spread at FF and 135 to 220 ps
+before it at SS. An ECO on the
 routed top (``flow/capture_eco.tcl``) then puts a chain of LVT clock buffers
 (``BUFx4``) beside each lane mux, which places and routes nothing else. Each
 chain is as long as leaves engine K's lane registers furthest inside the
@@ -1552,7 +1561,7 @@ tree carries only those of the branches below their common buffer. The
 FIFO words meet hold at their readers (the loader's queue, its ``awake`` flag
 and the read side's pointers) with the lane clock delayed. Every first stage
 of the lane FIFO's synchronizers is fed straight from a register of the other
-tree, and each still misses hold at FF, by up to 35 ps in the flat check. A first stage is out of
+tree, and 34 of the 40 miss hold at FF, by up to 32 ps in the flat check. A first stage is out of
 every chain and its only reader is a scan flop:
 
 - in ``shift`` that reader takes SI, so the first stage's value is never

@@ -342,3 +342,43 @@ where a cell says "(flow)"; DRC counts the router's markers and the sign-off dec
      - 0
      - 9,055 / 2,079
      - repairs.rst
+   * - top layout of the partly-carried-octet repair, first (flow, then own checks in the ECO copy)
+     - ldpc_top
+     - GDS; own checks fail core_clk skew across (103.5 ps) and capture lanes at FF (-2.7 ps)
+     - +54.6 (flow)
+     - 0
+     - +10.7 at FF (flow)
+     - none
+     - 0
+     - 9,157 / not measured
+     - partial_octet.rst
+   * - top sign-off run of main at 96eeb45, same repair with its own scan clock branch to the clock muxes, clean clone (``make signoff``)
+     - ldpc_top
+     - GDS, SIGNOFF FAIL on the record row (figures moved past their recorded tolerance), mutants pending; control 17 of 20
+     - +117.7
+     - 0
+     - +9.9 at FF (func), +10.4 (shift, capture)
+     - none
+     - 0
+     - 9,157 / 2,131
+     - partial_octet.rst
+   * - engine sign-off run of main at 3d11111 with ``--record``, layouts of 96eeb45
+     - ldpc_engine
+     - GDS, SIGNOFF PASS (mutants 28 of 30 and 17 of 20)
+     - +111.0
+     - 0
+     - +8.0 at FF (func), +7.3 (shift, capture)
+     - none
+     - 0
+     - 29,028 / 5,482
+     - partial_octet.rst
+   * - top sign-off run of main at 3d11111 with ``--record``, layouts of 96eeb45
+     - ldpc_top
+     - GDS, SIGNOFF OPEN (mutants pending; 23 of 30, control 18 of 20)
+     - +117.7
+     - 0
+     - +9.9 at FF (func), +10.4 (shift, capture)
+     - none
+     - 0
+     - 9,157 / 2,131
+     - partial_octet.rst
